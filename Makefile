@@ -1,0 +1,32 @@
+# nefyn-lsr top-level make file
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+CONFIG := signoff/nefyn_lsr.toml
+BUILD := build
+NUM_CORES ?= 8
+export NUM_CORES
+
+include $(wildcard mk/*.mk)
+
+.PHONY: help bench early ci
+
+help:
+	@echo "make bench     lock, design and bench checks of signoff on the RTL"
+	@echo "make model     Murphi models of the bank pipeline (outside CI)"
+	@echo "make synth | floorplan | place   flow stages under build/flow"
+	@echo "make early     signoff --early on the placed database"
+	@echo "make check-floorplan   floorplan and scan rules on the placed design"
+	@echo "make latency   capture-to-write latency simulation"
+	@echo "make ci        everything that CI runs"
+
+# Run the function checks that need only the sources
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+# Check constraints and taps on the placed database
+early: place
+	signoff run $(CONFIG) --early $(PLACED_ODB) --out $(BUILD)/signoff/early
+
+ci: bench place early check-floorplan

@@ -1,0 +1,182 @@
+=======================
+nefyn-lsr design review
+=======================
+
+Before design work the plan was reviewed independently against the
+requirements by working concrete cases through it: area and pin counts against
+the floorplan, timing budgets across boundaries and corners, the clock and power
+plans, and the design's hazards. A second review of the revised plan added the last two
+rows. Each row gives a fault that a case shows, its fix as now stated in
+*nefyn-lsr plan* and *nefyn-lsr interface*, and the test or run that covers it.
+A later change to the architecture is reviewed the same way.
+
+Bench runs are named after their plusargs (``workload``, ``resets`` and so on).
+The project's scripts and the ``signoff`` checks are named as in *nefyn-lsr
+plan*, section Verification and sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The FIFO takes up to 4 edges, not 3, and one standing entry delays all
+       later samples. With addresses computed after the sample arrives, the last
+       write falls at edge 11, or 12 with a late synchronizer.
+     - serious
+     - The tracker phase runs four samples ahead, so addresses, weights and
+       bank words wait in A4 and only the weighted value waits for the sample.
+       R0 to R5 end at edge 10 at most. A second standing entry is an overrun
+       (status bit, ``irq``, FIFO restart).
+     - ``make latency`` (``adc_dco`` phase sweep, one standing entry, a
+       synchronizer late by one cycle), ``dco_sweep``
+   * - 2
+     - A reset released by a ``spi_sck`` synchronizer lets go two edges late,
+       so the first command loses two bits. If ``spi_cs_n`` resets the request
+       toggle, a committed write toggles it 0 to 1, ``spi_cs_n`` rises, the
+       toggle returns to 0 and the ``clk`` side writes a second time.
+     - serious
+     - Bit counter and shift register are reset while ``spi_cs_n`` is high or
+       the core is in reset, and released by ``spi_cs_n`` falling. Toggles and
+       holding registers are reset by ``rst_n`` alone, and the host keeps
+       ``spi_cs_n`` high during ``rst_n``.
+     - ``spi`` (a write in the first cycle after ``rst_n``, ``spi_cs_n``
+       rising one ``clk`` cycle after the last ``spi_sck`` edge),
+       ``reset_cycles``
+   * - 3
+     - A soft reset clears the read pointer while the writer runs on, so the
+       read side sees 7 entries and reads words as they are overwritten.
+       Capture disable resets the Gray write pointer from 111 to 000 at once,
+       so the synchronizer can see any value.
+     - serious
+     - One FIFO reset from ``rst_n``, soft reset, start-up clear, capture
+       disabled and overrun, asserted on both sides, released on the read side
+       first and on the write side through its ``adc_dco`` synchronizer.
+     - ``reset_mix`` (soft reset and capture disable at each pointer value,
+       whole frames against the model), ``reset_cycles``
+   * - 4
+     - Only the readout clears a buffer, so the first two frames after
+       ``rst_n``, soft reset or scan hold random sums. A stale weight of 1000
+       drops every full-weight deposit, and X values spread through pixels,
+       energy and offsets into the addresses.
+     - serious
+     - After ``rst_n`` and soft reset, frame control writes zero to all 2048
+       words of all eight macros before capture leaves reset.
+     - ``signoff`` gatesim (random and all-ones starts, first frame against
+       the model), four-state reset simulation, ``resets`` (soft reset during
+       readout)
+   * - 5
+     - The last deposit of a frame (buffer A) and the first of the next
+       (buffer B) hit one pixel. A compare on word and half alone adds A's
+       sum (900,000, 220) into B's empty pixel.
+     - serious
+     - The forwarding compare includes the buffer bit.
+     - ``make model`` (bank pipeline and swap), ``swap``
+   * - 6
+     - Capture disable and soft reset come from register flops on the chains.
+       A 0 shifted through ``capture_enable`` clears the FIFO's 144 data flops
+       in mid-shift, and in capture the same flop resets its neighbours.
+     - serious
+     - In ``test_mode`` all resets come from ``rst_n`` alone. Soft reset,
+       capture disable and ``spi_cs_n`` are gated off.
+     - scan shift simulation, ``signoff`` crossings and structure
+   * - 7
+     - At 52% the core side is 2,977.9 um, but the macro stack with its
+       channels needs 4 x 626.7 + 2 x 180 + 40 + 80 = 2,986.8 um.
+     - serious
+     - Channels derived from the core side and the LEF sizes: bank channels
+       175 um, south channel 75 um, west strip 995 um (stack 2,971.8 um).
+     - floorplan check, ``signoff`` placement and macros
+   * - 8
+     - 11.765 ns less 10 ns, 0.35 ns and 0.43 ns of pad derate leaves 0.99 ns
+       for the pixel bus. A scan-out mux (0.31 ns) and 0.6 ns of register skew
+       leave 0.07 ns, and a 4 mA pad cannot drive 10 pF in time.
+     - serious
+     - 16 mA or 30 mA pads on all outputs, ``pix_clk`` in the middle of its
+       group, data and ``pix_clk`` registers on one leaf buffer, chains ending
+       at the output registers.
+     - ``signoff`` slack (output setup in ``func`` at both corners) and
+       clocks, insertion and skew script
+   * - 9
+     - ADC data at 1.0 + 0.16 ns against a clock through pad, test mux, two
+       buffers, a gate and a leaf (1.63 ns derated) gives -0.36 ns of hold
+       slack.
+     - serious
+     - ``adc_dco`` insertion within 1.05 ns at the slow corner, pad and mux
+       included, and about 0.5 ns of delay cells on the 36 inputs.
+     - ``signoff`` slack (hold on ``adc_p*`` at slow and fast), insertion and
+       skew script
+   * - 10
+     - The north end of the east strip is 5.96 mm from the ``CLK`` pad. The
+       plan's rates give 3.38 ns of insertion, 3.55 ns with the 5% derate.
+     - serious
+     - 0.5 ns for pad and root, a ``sg13g2_buf_16`` trunk about every
+       millimetre on double-width wire (1.2 ns), gates at the taps and at most
+       three leaf levels (1.2 ns), about 2.9 ns in all.
+     - insertion and skew script, ``signoff`` clocks
+   * - 11
+     - An SPI read cannot return data within half a period after the last
+       address bit, because of the handshake.
+     - minor
+     - Eight turnaround bits in the read frame.
+     - ``spi``
+   * - 12
+     - The pixel output registers are clocked in each ``clk`` cycle, so the
+       timer checks a launch at ``pix_clk`` rising against the -2 ns minimum.
+     - minor
+     - The registers load only at the ``clk`` edge at which ``pix_clk``
+       falls. The constraint that says so carries a testbench assertion.
+     - assertion in all bench runs, ``signoff`` slack (output hold)
+   * - 13
+     - Dropping a whole deposit at saturation was not stated as what is stored.
+     - minor
+     - Stated in the plan, section Bank accumulator.
+     - ``saturation``
+   * - 14
+     - ``FRAME_LENGTH`` written mid-frame below the current count runs to
+       counter wrap with an equality compare.
+     - minor
+     - Latched at the swap and compared with >=.
+     - ``frame_length``
+   * - 15
+     - In scan shift ``pix_clk`` carries scan data, so scan-out timed against
+       ``pix_clk`` is wrong.
+     - minor
+     - The shift constraints time the scan ports against ``clk``.
+     - ``signoff`` sdc and slack in mode ``shift``
+   * - 16
+     - The SRAM read margin is about 1.5 ns at real slews with scan-flop setup,
+       not 1.8 ns.
+     - minor
+     - Restated in the plan, section Budgets.
+     - ``signoff`` slack (setup on ``A_DOUT`` paths, slow corner)
+   * - 17
+     - SRAM input hold needs 1.0 to 1.38 ns at the slow corner on about 1,100
+       pins.
+     - minor
+     - Macro clock pins up to 0.4 ns early, and about one delay cell per pin
+       counted in the cell budget.
+     - ``signoff`` slack (hold at slow and fast), size
+   * - 18
+     - A pixel that takes no sample has no defined value (0 / 0). Near the
+       frame edges or with a sparse scan, differences against such pixels can
+       dominate the sharpness energy, so the dither steers toward coverage
+       instead of focus.
+     - serious
+     - A pixel with weight 0 is output as 0, and any difference that
+       touches such a pixel is left out of the energy.
+     - ``edges``, ``dither``, reference model
+   * - 19
+     - In ``test_mode`` the ``adc_dco`` and ``spi_sck`` domains run on ``clk``.
+       Mode ``func`` has ``test_mode`` = 0, and a shift mode that holds
+       ``scan_en`` = 1 times only shift paths, so scan capture between the
+       merged domains, and its hold, is timed in neither mode.
+     - serious
+     - Mode ``shift`` sets ``test_mode`` = 1 and leaves ``scan_en`` free, with
+       no exception between the merged domains, so capture paths are timed at
+       20 MHz and their hold is repaired at both corners.
+     - ``signoff`` slack in mode ``shift``, slow and fast

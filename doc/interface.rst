@@ -1,0 +1,624 @@
+===================
+nefyn-lsr interface
+===================
+
+nefyn-lsr connects to an ADC and to the host. The three-channel ADC is clocked
+by ``adc_clk`` and returns its samples with a data clock, ``adc_dco``. The
+host reads finished frames from the pixel bus, which carries 10-bit pixels with
+a frame valid, a line valid and a forwarded pixel clock. The host also sets the
+chip up, and reads its status, through an SPI target port with an interrupt.
+This document specifies what you see at the ports and registers, fully enough
+to verify the chip from it. The arithmetic of the pixel values is given in
+*nefyn-lsr plan*, section Sample arithmetic.
+
+A few cycle counts are still to be taken from the RTL. They are marked
+**[TBD]**.
+
+
+Ports
+=====
+
+All signal pads are 3.3 V CMOS. The pad cells are the kit's, named here
+without their ``sg13g2_`` prefix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 6 7 18 8 47
+
+   * - Port
+     - Dir
+     - Width
+     - Pad cell
+     - Side
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - ``IOPadIn``
+     - W
+     - Core clock, 85 MHz.
+   * - ``rst_n``
+     - in
+     - 1
+     - ``IOPadIn``
+     - S
+     - Reset, active low, asynchronous.
+   * - ``adc_pd``
+     - in
+     - 12
+     - ``IOPadIn``
+     - W, S, N
+     - Photodetector sample, unsigned. In scan shift, bit i (0 to 3) is the
+       scan-in of chain i.
+   * - ``adc_px``, ``adc_py``
+     - in
+     - 12 each
+     - ``IOPadIn``
+     - W, S, N
+     - X and Y mirror position samples, unsigned (offset binary).
+   * - ``adc_dco``
+     - in
+     - 1
+     - ``IOPadIn``
+     - W
+     - ADC data clock. Its rising edge captures the 36 ADC inputs.
+   * - ``adc_clk``
+     - out
+     - 1
+     - ``IOPadOut16mA``
+     - W
+     - ADC sample clock, ``clk`` / 2.
+   * - ``pix_data``
+     - out
+     - 10
+     - ``IOPadOut30mA``
+     - E
+     - Pixel value. In scan shift, bit i (0 to 3) is the scan-out of chain
+       i.
+   * - ``pix_fv``
+     - out
+     - 1
+     - ``IOPadOut30mA``
+     - E
+     - Frame valid.
+   * - ``pix_lv``
+     - out
+     - 1
+     - ``IOPadOut30mA``
+     - E
+     - Line valid.
+   * - ``pix_clk``
+     - out
+     - 1
+     - ``IOPadOut30mA``
+     - E
+     - Forwarded pixel clock, ``clk`` / 2. The host samples at its rising edge.
+   * - ``spi_sck``
+     - in
+     - 1
+     - ``IOPadIn``
+     - N
+     - SPI clock, mode 0, 10 MHz at most.
+   * - ``spi_cs_n``
+     - in
+     - 1
+     - ``IOPadIn``
+     - N
+     - SPI chip select, active low.
+   * - ``spi_mosi``
+     - in
+     - 1
+     - ``IOPadIn``
+     - N
+     - SPI data to the chip.
+   * - ``spi_miso``
+     - out
+     - 1
+     - ``IOPadOut16mA``
+     - N
+     - SPI data to the host. Driven 0 while ``spi_cs_n`` is high.
+   * - ``irq``
+     - out
+     - 1
+     - ``IOPadOut16mA``
+     - N
+     - Interrupt, active high level.
+   * - ``scan_en``
+     - in
+     - 1
+     - ``IOPadIn``
+     - N
+     - Scan shift enable. Must be 0 in operation.
+   * - ``test_mode``
+     - in
+     - 1
+     - ``IOPadIn``
+     - N
+     - Test mode. Must be 0 in operation.
+
+The 20 supply pads (6 ``VDD``, 6 ``VSS``, 4 ``IOVDD``, 4 ``IOVSS``) have no
+ports.
+
+
+ADC port
+========
+
+``adc_clk`` is ``clk`` / 2 (23.53 ns) with a 50% duty cycle, driven by the
+register that also marks the sample slots. The ADC returns ``adc_dco`` and the
+three samples. The chip captures ``adc_pd``, ``adc_px`` and ``adc_py`` together
+at each rising edge of ``adc_dco`` into a 4-entry FIFO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Requirement
+   * - ``adc_dco``
+     - One rising edge for each ``adc_clk`` cycle, at a fixed delay from
+       ``adc_clk``, with less than one ``clk`` period (11.7 ns) of
+       peak-to-peak variation. The phase to ``clk`` is free.
+   * - data after the ``adc_dco`` rising edge at the pins
+     - 1 ns at least, 9 ns at most. The next rising edge captures it, which
+       leaves a 14.5 ns setup window.
+
+The read side loads one entry in each sample slot in which one is visible
+(*nefyn-lsr plan*, section Latency). Under the rule for ``adc_dco`` above, at
+most one entry stands in the FIFO and a sample's last deposit is written at
+most 10 ``clk`` edges after the ``adc_dco`` edge that captured it.
+
+No sample is written while the FIFO is in reset. The FIFO reset is active
+during ``rst_n``, a soft reset, the start-up clear, while
+``CONTROL.capture_enable`` is 0, and for an overrun restart. It lasts at least 4
+``clk`` cycles. The write side accepts samples from the third rising edge of
+``adc_dco`` after the read side is released, or the fourth when the release
+falls close to an ``adc_dco`` edge.
+
+An overrun is detected in a sample slot in which the read side sees three or
+more entries. No sample is loaded in that slot. ``STATUS.overrun`` is set, all
+entries in the FIFO are dropped, and the FIFO reset restarts capture. A missing
+``adc_dco`` edge only leaves a bubble. Samples that the FIFO drops or does not
+take are absent. The frame goes on with the next sample that arrives,
+because frames are counted in samples.
+
+
+Pixel port
+==========
+
+``pix_clk`` is ``clk`` / 2 (23.53 ns) with a 50% duty cycle. ``pix_data``,
+``pix_fv`` and ``pix_lv`` change only at the ``clk`` edge at which ``pix_clk``
+falls, and the host samples them at the rising edge of ``pix_clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - output delay budget to ``pix_clk`` rising at the pins
+     - 10 ns maximum (host setup and board), -2 ns minimum (host hold of 2 ns)
+   * - load on each pixel pin
+     - 10 pF
+
+Frames are sent in raster order, line y = 0 first and pixel x = 0 first in each
+line. A frame is made of 128 lines of 132 pixel clocks each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Part
+     - ``pix_clk`` cycles
+   * - active pixels of a line, ``pix_lv`` = 1
+     - 128
+   * - blanking after each line, ``pix_lv`` = 0
+     - 4
+   * - ``pix_fv`` = 1, from the first pixel of line 0 to the last pixel of
+       line 127, blanking between lines included
+     - 16,892
+   * - one frame's readout (33,792 ``clk`` cycles)
+     - 16,896
+   * - ``pix_fv`` = 0 between frames, at the minimum frame length
+     - 516 at least
+
+``pix_data`` is 0 whenever ``pix_lv`` is 0. A pixel that took no sample reads
+0. The first pixel of a frame appears **[TBD]** ``clk`` cycles after that
+frame's frame done. ``pix_clk`` runs whenever the chip is out of ``rst_n``
+reset, also between frames and during a soft reset.
+
+
+SPI port
+========
+
+The port is an SPI mode 0 target. ``spi_sck`` idles low, and ``spi_cs_n`` falls
+while ``spi_sck`` is low. The chip samples ``spi_mosi`` at rising edges and
+changes ``spi_miso`` after falling edges. Bits are sent MSB first. The first
+byte holds the direction in bit 7 (1 for a write, 0 for a read) and the
+register address in bits 6:0. Registers are 32 bits wide.
+
+In the tables, edge k is the k-th rising edge of ``spi_sck`` after
+``spi_cs_n`` falls.
+
+Write frame, 40 edges:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 10 46
+
+   * - Edge
+     - ``spi_mosi``
+     - ``spi_miso``
+     - Action
+   * - 1
+     - 1
+     - 0
+     -
+   * - 2 to 8
+     - address bits 6 to 0
+     - 0
+     -
+   * - 9 to 40
+     - data bits 31 to 0
+     - 0
+     - At edge 40 the holding registers load and the request toggles. The
+       write is committed.
+   * - 41 and later
+     - ignored
+     - 0
+     -
+
+Read frame, 48 edges:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 22 34
+
+   * - Edge
+     - ``spi_mosi``
+     - ``spi_miso``
+     - Action
+   * - 1
+     - 0
+     - 0
+     -
+   * - 2 to 8
+     - address bits 6 to 0
+     - 0
+     - At edge 8 the request toggles.
+   * - 9 to 16
+     - ignored (turnaround)
+     - 0
+     - The ``clk`` side reads the register into the read holding register and
+       toggles the acknowledge.
+   * - falling edge after edge 16
+     -
+     - data bit 31
+     - The shift register loads the read holding register.
+   * - 17 to 48
+     - ignored
+     - data bits 31 to 0, sampled by the host at these edges
+     - ``spi_miso`` changes after each falling edge.
+   * - 49 and later
+     - ignored
+     - 0
+     -
+
+The acknowledge reaches the ``spi_sck`` side through a two-flop synchronizer
+clocked by ``spi_sck``. If it has not arrived by the falling edge after edge 16,
+the read returns 0 and ``STATUS.spi_late`` is set. At 10 MHz the ``clk`` side
+has about 700 ns for a read, far more than it needs, so a late read means that
+``clk`` was stopped or ``spi_sck`` ran too fast.
+
+A write frame that ends before edge 40 writes nothing. A read frame cut short after
+edge 8 still reads the register, which has no effect because no register
+changes when it is read. A committed write reaches its register **[TBD]**
+``clk`` cycles after edge 40. Writes take effect in the order of their frames,
+and a read frame after a write frame returns the written value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Timing at the pins
+     - Value
+   * - ``spi_sck`` period
+     - 100 ns at least
+   * - ``spi_mosi`` and ``spi_cs_n`` after the ``spi_sck`` falling edge on
+       which the host changes them
+     - 0 ns to 40 ns
+   * - ``spi_miso`` to the next rising edge, for the board and the host
+     - 40 ns
+   * - ``spi_cs_n`` falling, and ``rst_n`` rising, to the first rising edge
+     - 50 ns at least
+
+``spi_cs_n`` must stay high for 100 ns between frames (see Resets).
+
+
+Registers
+=========
+
+Addresses are 7 bits and registers are 32 bits. Unused addresses read 0 and
+ignore writes. Reserved bits read 0. No register changes when it is read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 17 13 47 15
+
+   * - Addr
+     - Name
+     - Access
+     - Fields
+     - Reset
+   * - 0x00
+     - ``ID``
+     - RO
+     - [31:0] chip identifier
+     - 0x4C535201
+   * - 0x01
+     - ``CONTROL``
+     - RW
+     - [0] capture_enable, [1] soft_reset (write 1 starts a soft reset, reads
+       0), [2] dither_enable
+     - 0
+   * - 0x02
+     - ``STATUS``
+     - W1C, RO
+     - [0] frame_done (W1C), [1] overrun (W1C), [2] spi_late (W1C),
+       [8] clear_busy (RO), [9] filling_buffer (RO)
+     - 0
+   * - 0x03
+     - ``IRQ_ENABLE``
+     - RW
+     - [0] frame_done, [1] overrun
+     - 0
+   * - 0x04
+     - ``FRAME_LENGTH``
+     - RW
+     - [23:0] frame length in samples
+     - 786432
+   * - 0x05
+     - ``FRAME_SAMPLES``
+     - RO
+     - [23:0] samples in the last completed frame
+     - 0
+   * - 0x06
+     - ``FRAME_COUNT``
+     - RO
+     - [15:0] frames completed since the datapath reset, wrapping
+     - 0
+   * - 0x08
+     - ``X_INCREMENT``
+     - RW
+     - [31:0] X phase increment per sample
+     - 0x00400000
+   * - 0x09
+     - ``Y_INCREMENT``
+     - RW
+     - [31:0] Y phase increment per sample
+     - 0x003E0000
+   * - 0x0A
+     - ``X_GAINS``
+     - RW
+     - [3:0] lp_shift, [15:8] kp, [23:16] ki
+     - 0x00010804
+   * - 0x0B
+     - ``Y_GAINS``
+     - RW
+     - as ``X_GAINS``
+     - 0x00010804
+   * - 0x0C
+     - ``X_OFFSET``
+     - RW, hardware updates
+     - [15:0] X phase offset, signed
+     - 0
+   * - 0x0D
+     - ``Y_OFFSET``
+     - RW, hardware updates
+     - [15:0] Y phase offset, signed
+     - 0
+   * - 0x0E
+     - ``DITHER``
+     - RW
+     - [15:0] amplitude, [31:16] step
+     - 0x00400100
+   * - 0x10
+     - ``ENERGY_LOW``
+     - RO
+     - [31:0] energy bits 31:0 of the last completed readout
+     - 0
+   * - 0x11
+     - ``ENERGY_HIGH``
+     - RO
+     - [3:0] energy bits 35:32
+     - 0
+
+Notes on the fields:
+
+* ``CONTROL.capture_enable`` is 0 after ``rst_n``, so the chip takes no sample
+  until you set it. Set ``FRAME_LENGTH``, the increments, gains and offsets
+  first.
+* ``STATUS.clear_busy`` is 1 while the start-up clear runs, so ``STATUS``
+  reads 0x00000100 right after ``rst_n`` and after a soft reset.
+  ``STATUS.filling_buffer`` gives the buffer that the current frame fills. It
+  flips at the swap edge.
+* ``FRAME_LENGTH`` below 17408 acts as 17408. It is latched at the first sample
+  of each frame, so a write takes effect with the next frame to start.
+* The increments, gains and offsets take effect at the first event edge after
+  the write. The sample that each value first reaches is given in *nefyn-lsr
+  plan*, section Axis tracker.
+* With ``CONTROL.dither_enable`` set, the chip adds the dither amplitude to the
+  offsets for alternate frames and steps ``X_OFFSET`` and ``Y_OFFSET`` itself,
+  as given in *nefyn-lsr plan*, section Sharpness and dither. The first update
+  after you set ``dither_enable`` can compare two frames taken without dither.
+* ``FRAME_SAMPLES`` and ``FRAME_COUNT`` are latched at frame done.
+  ``ENERGY_LOW`` and ``ENERGY_HIGH`` are latched together at the end of each
+  readout, **[TBD]** ``clk`` cycles after that frame's frame done. If you read
+  both soon after the frame-done interrupt, they belong to the same frame.
+* ``FRAME_SAMPLES``, ``FRAME_COUNT``, ``ENERGY_LOW`` and ``ENERGY_HIGH``
+  describe the datapath's frames and read 0 after a soft reset. All other
+  registers keep their values through a soft reset.
+* A read returns the register's value at one ``clk`` edge shortly after edge 8
+  of the frame. When a hardware update falls near that edge, the read returns
+  the whole old value or the whole new one.
+
+``irq`` is a registered output::
+
+    irq = (STATUS.frame_done & IRQ_ENABLE[0]) | (STATUS.overrun & IRQ_ENABLE[1])
+
+It rises one ``clk`` cycle after the status bit is set and falls one cycle after
+a write clears it.
+
+
+Resets
+======
+
+Each reset is described alone below. Where several are active, each does its
+part and the longest clearing time applies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 29 22 13 23
+
+   * - Reset
+     - Resets
+     - Keeps
+     - Minimum length
+     - After release
+   * - ``rst_n`` low
+     - All flip-flops, asynchronously: the ``clk`` datapath, the register file,
+       the FIFO on both sides, the SPI target and handshake. ``adc_clk`` and
+       ``pix_clk`` stop low.
+     - SRAM contents, which the start-up clear then zeroes.
+     - 4 ``clk`` cycles (47 ns), with ``clk`` running
+     - The ``clk`` domain leaves reset at the second ``clk`` edge after
+       ``rst_n`` rises, or the third when ``rst_n`` rises close to an edge. The start-up clear then runs for 2048 cycles, and
+       ``clear_busy`` falls **[TBD]** (planned 2056) ``clk`` cycles after
+       ``rst_n`` rises.
+   * - soft reset (``CONTROL.soft_reset`` written 1)
+     - The ``clk`` datapath: FIFO, trackers, address generator, scatter, bank
+       pipelines, frame control, readout, sharpness and the sample slot
+       register. ``adc_clk`` stops low during the 16 cycles.
+     - The register file (except the four values named under Registers), the
+       SPI target and handshake, and the ``pix_clk`` divider.
+     - 16 ``clk`` cycles, timed by the chip
+     - The start-up clear runs for 2048 cycles. ``clear_busy`` falls **[TBD]**
+       ``clk`` cycles after the write is committed at edge 40.
+   * - capture disabled (``CONTROL.capture_enable`` = 0)
+     - The FIFO on both sides. Its entries are dropped.
+     - Everything else. The trackers, the address pipeline and the frame
+       counter pause, since they advance per sample.
+     - 4 ``clk`` cycles, stretched by the chip
+     - The FIFO restarts as given under ADC port.
+   * - ``spi_cs_n`` high
+     - The SPI bit counter and shift register, asynchronously. ``spi_miso``
+       is 0.
+     - The request and acknowledge toggles and the holding registers.
+     - 100 ns between frames
+     - Released by ``spi_cs_n`` falling, with no synchronizer.
+
+The soft reset starts **[TBD]** ``clk`` cycles after its write is committed. A
+second soft reset written while one or its start-up clear is running restarts
+the 16 cycles and the clear. The overrun restart resets the FIFO like capture
+disabled. In ``test_mode`` only ``rst_n`` acts. Soft reset, capture disable and
+``spi_cs_n`` are gated off, and the reset synchronizers are bypassed.
+
+No port accepts a transfer while the logic behind it is in reset:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Port
+     - In reset
+     - First transfer after
+   * - ADC
+     - Samples are dropped while the FIFO reset is active.
+     - As given under ADC port.
+   * - SPI
+     - The host keeps ``spi_cs_n`` high while ``rst_n`` is low, and frames are
+       ignored. A soft reset does not touch the port.
+     - ``spi_cs_n`` may fall as soon as ``rst_n`` has risen. A write committed
+       in that frame takes effect.
+   * - pixel bus
+     - Idle during ``rst_n`` and a soft reset, with ``pix_fv``, ``pix_lv``
+       and ``pix_data`` at 0. A frame being sent stops at once.
+     - The readout of the first frame completed after the reset.
+   * - ``irq``
+     - 0 during ``rst_n``. A soft reset leaves ``STATUS`` and ``irq`` as they
+       are.
+     - Follows ``STATUS`` and ``IRQ_ENABLE``.
+
+
+Requests that meet
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests
+     - Outcome
+   * - A deposit at R4 and the forwarding register of its bank
+     - When valid, buffer, word and half match the previous deposit of the
+       bank, the forwarded value is the old value and both deposits count.
+       When bubbles put the two deposits further apart, the forwarding
+       register still equals the written half, so the outcome is the same.
+   * - Two deposits to one word, same half
+     - They come from different samples, because a sample gives each bank one
+       deposit. The second adds to the first's result, by forwarding or by
+       reading after the first's write.
+   * - Two deposits to one word, other half
+     - Each writes only its half under the bit mask, so both count. The
+       stale other half that the second deposit reads is not written back.
+   * - A deposit to a saturated pixel
+     - The deposit is dropped, and a later deposit sees the unchanged pixel.
+   * - A drain read and its clearing write
+     - The read returns the frame's value and the clearing write follows it in
+       a later cycle. No deposit can reach that macro until the buffer fills
+       again, after the drain has ended.
+   * - The buffer swap with deposits in flight
+     - Each deposit carries its buffer bit and is written to that buffer's macro.
+       The last deposits of the old frame are written by E\ :sub:`n` + 5 of its
+       last sample, and the drain starts at frame done, E\ :sub:`n` + 8. The
+       forwarding compare includes the buffer bit, so the new frame's first
+       deposit to the same pixel reads the cleared word of its buffer.
+   * - A deposit and the readout on one macro
+     - They cannot meet. The filling and draining macros are distinct, and the
+       drain of a buffer ends before it fills again.
+   * - Line buffer read and write
+     - They fall on different ``clk`` parities at addresses that differ in bit 7.
+   * - SPI write to a W1C bit and its hardware set in the same cycle
+     - The set wins and the bit stays 1, so no event is lost.
+   * - SPI write to ``X_OFFSET`` or ``Y_OFFSET`` and the dither update in the
+       same cycle
+     - The host write wins and the update is lost. In different cycles the
+       later one acts on the result of the earlier.
+   * - SPI write to ``FRAME_LENGTH`` at any time, also in the swap cycle
+     - Acts from the next frame's first sample. The value latched at a swap is
+       the one held in the cycle before the swap edge.
+   * - SPI read and a hardware update of the same register
+     - The order is free. The read returns the whole old or the whole new
+       value.
+   * - The start-up clear and the first sample
+     - The FIFO is held in reset until the clear ends, so the first sample is
+       written later. Samples 0 to 3 after a datapath reset make no deposit in
+       any case.
+   * - The start-up clear and the readout
+     - The readout is idle during the clear. A soft reset during a readout
+       ends that frame on the pixel bus at once.
+   * - An overrun and the sample slot that detects it
+     - No sample is loaded in that slot, and the FIFO restarts empty.
+   * - Capture disabled with deposits in flight
+     - Deposits already loaded finish. The frame pauses and goes on with the
+       next sample after capture is enabled again.
+
+
+Test mode
+=========
+
+In operation ``test_mode`` and ``scan_en`` must be 0. With ``test_mode`` = 1,
+``clk`` replaces ``adc_dco`` and ``spi_sck``, the reset synchronizers are
+bypassed and only ``rst_n`` resets. ``scan_en`` = 1 shifts the four chains and
+opens the clock gates. Scan shift runs at 20 MHz on ``clk``. Chain i shifts in
+from ``adc_pd[i]`` and out on ``pix_data[i]``. The chain lengths are those of
+the scanned netlist. After a scan test, apply ``rst_n`` before operation.

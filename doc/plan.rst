@@ -1,0 +1,906 @@
+==============
+nefyn-lsr plan
+==============
+
+nefyn-lsr rebuilds images for a MEMS endomicroscope whose mirror scans a
+Lissajous figure. A three-channel 12-bit ADC delivers a photodetector sample and
+a position sample for each mirror axis at 42.5 MS/s. The chip tracks the phase
+of each mirror, maps each sample to a point of a 128 x 128 pixel frame with a
+3-bit fraction, and spreads the sample over the four nearest pixels with
+bilinear weights. Two frame buffers alternate. While one fills, the other is
+drained, each pixel's weighted sum is divided by its weight sum, and the frame
+is streamed to the host as 10-bit pixels. The gradient energy of each finished
+frame steers a small dither of each axis's phase offset toward the sharper
+image. You configure and watch the chip over SPI.
+
+The chip is one flat level, ``nefyn_lsr``, with 80 pad cells around the core
+module ``lsr_core``. It is built in IHP SG13G2 with the kit's standard cells,
+SRAM macros and I/O cells, runs at 85 MHz and takes one sample every two clock
+cycles. Ports, registers, port timing and the behaviour of each reset are
+specified in *nefyn-lsr interface*. This document gives the design, its
+arithmetic, floorplan, clocking and budgets.
+
+
+Units and pipeline
+==================
+
+Everything in the core runs on ``clk`` except the write side of the ADC FIFO,
+which runs on ``adc_dco``, and the SPI shift logic, which runs on ``spi_sck``. A
+free-running flop ``slot_phase`` toggles in each ``clk`` cycle and drives
+``adc_clk``. A cycle with ``slot_phase`` = 0 is a sample slot.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Module
+     - Instance in ``lsr_core``
+     - Job
+   * - ``adc_capture``
+     - ``u_capture``
+     - The ``adc_dco`` rising edge writes the 36 ADC inputs into a 4-entry FIFO.
+       Gray pointers cross to ``clk`` through two-flop synchronizers. The read
+       side loads one entry in each sample slot in which one is visible.
+   * - ``axis_tracker``
+     - ``u_tracker_x``, ``u_tracker_y``
+     - Mixes the position sample with the cosine of the tracked phase, low-pass
+       filters the product and steers a 32-bit phase accumulator through a PI
+       loop. Its phase register runs four samples ahead of the sample register.
+   * - ``sine_table``
+     - four instances
+     - Quarter-wave table of ``SINE_ENTRIES`` + 1 entries with linear
+       interpolation. ``SINE_ENTRIES`` is 64, and 32 to 128 are legal.
+   * - ``address_generator``
+     - ``u_address``
+     - Adds each axis's applied offset to the phase, takes the sine and scales
+       it to a 7.3 fixed-point coordinate. Four stages A1 to A4 work ahead of
+       the sample.
+   * - ``scatter``
+     - ``u_scatter``
+     - Forms the four bilinear weights, bank words and halves from the waiting
+       coordinate, and the four weighted values once the sample arrives.
+   * - ``bank_accumulator``
+     - ``u_bank0`` to ``u_bank3``
+     - Read-modify-write of one pixel per sample in the filling buffer, with
+       saturation and forwarding. Serves drain reads and clearing writes on the
+       other buffer's macro.
+   * - ``frame_control``
+     - ``u_frame``
+     - Counts samples per frame, swaps buffers, raises frame done, and runs the
+       start-up clear of all frame-buffer macros.
+   * - ``readout``, ``pixel_divider``
+     - ``u_readout``
+     - Drains the finished buffer in raster order, clears each word after
+       reading it, divides and streams the pixels.
+   * - ``sharpness``
+     - ``u_sharpness``
+     - Sums each frame's squared pixel differences through the line buffer and
+       dithers the axis offsets.
+   * - ``spi_target``, ``register_file``
+     - ``u_spi``, ``u_regs``
+     - SPI mode 0 target on ``spi_sck`` and the register file on ``clk``, joined
+       by a toggle handshake.
+   * - ``reset_control``
+     - ``u_reset``
+     - Datapath reset, soft reset and the FIFO reset.
+   * - wrappers
+     - ``u_dco_mux``, ``u_sck_mux`` and others
+     - ``sram_2048x64``, ``sram_256x16``, ``clock_gate``, ``clock_mux``,
+       ``sync_2ff``, ``reset_sync``, ``pad_input``, ``pad_output_16ma``,
+       ``pad_output_30ma`` and the supply pad wrappers. Kit cells that the RTL
+       names sit behind one of them.
+
+Samples and event edges
+-----------------------
+
+In a sample slot in which the FIFO shows the read side an entry, the sample
+register R0 loads that entry at the next ``clk`` edge and the read pointer
+advances. That edge is the event edge E\ :sub:`n` of sample n, where n counts
+samples from the last datapath reset, starting at 0. A slot with no visible
+entry is a bubble. The trackers, the address pipeline and the frame counter
+advance only at event edges, so all their state is defined per sample and does
+not depend on bubbles. Nothing stalls after the FIFO, and all latencies below
+are fixed.
+
+The tracker phase register runs four samples ahead. After E\ :sub:`m` it holds
+phi[m+4], and the address stages A1, A2, A3 and A4 hold the results for samples
+m+3, m+2, m+1 and m. A4 holds the weights, bank words and halves of sample m,
+and the cosine reference that the tracker mixes with it. At E\ :sub:`m` the
+sample register R0 and A4 therefore both take sample m, and only the weighted
+value has to wait for the sample.
+
+Latency
+-------
+
+Latency is counted in ``clk`` edges after the ``adc_dco`` edge that writes the
+sample into the FIFO. The first edge falls up to one period after the
+``adc_dco`` edge, so n edges take less than n periods.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Edge
+     - Register
+     - Action
+   * - 1, 2
+     - synchronizer
+     - The Gray write pointer passes two synchronizer stages.
+   * - 3 or 4 (E\ :sub:`n`)
+     - R0
+     - The first sample slot in which the entry is visible loads it, one or
+       two edges after the entry becomes visible, depending on the
+       ``adc_dco`` phase.
+   * - E\ :sub:`n` + 1
+     - R1
+     - Weighted value ``v = pd * w`` for each bank. Deposit bus registers.
+   * - E\ :sub:`n` + 2
+     - R2
+     - SRAM read of the filling macro. The address crosses the deposit bus in
+       this cycle.
+   * - E\ :sub:`n` + 3
+     - R3
+     - Read data captured beside the macro.
+   * - E\ :sub:`n` + 4
+     - R4
+     - Saturating add, with forwarding from the previous deposit.
+   * - E\ :sub:`n` + 5
+     - R5
+     - SRAM write.
+
+A sample's last deposit is written 8 or 9 edges after its capture. One entry
+can stand in the FIFO, either after a synchronizer resolves late in silicon or
+when ``adc_dco`` jitter moves one write across a ``clk`` edge, and each later
+sample then loads one slot later than it would alone. R0 is then loaded at the
+4th or 5th edge, and the write falls at the 10th edge at most. The limit is 11
+cycles. A second standing entry can only come from a faulty ``adc_dco`` (an
+extra edge, or more than one ``clk`` period of jitter). It is an overrun and is
+handled as given in *nefyn-lsr interface*, section ADC port.
+
+
+Sample arithmetic
+=================
+
+This section is bit-exact. The reference model implements it as written, and
+the RTL must match it sample for sample.
+
+``>>>`` is an arithmetic shift right (rounding toward minus infinity). Products
+are exact and are then truncated to the stated width by two's complement wrap,
+unless the text says saturate. A register value used "at E" is the value the
+register holds in the cycle before edge E.
+
+Samples
+-------
+
+``pd``, ``px`` and ``py`` are 12-bit unsigned ADC codes. The position value of
+a code is ``s = code - 2048`` (-2048 to 2047).
+
+Sine table
+----------
+
+``sine_table`` has the parameter ``SINE_ENTRIES`` = N, 64 by default, any
+integer from 32 to 128. Its table is::
+
+    T[i] = round(32767 * sin(pi/2 * i / N))      i = 0 .. N,  T[N] = 32767
+
+The RTL computes T with an integer-only constant function. It must equal the
+formula for all N from 32 to 128, which the reference model checks. For a
+32-bit phase p::
+
+    q = p[31:30]
+    r = p[29:0], complemented (r = ~r, 30 bits) when q is 1 or 3
+    t = r[29:14]                                  16 bits
+    u = t * N                                     24 bits
+    i = u >> 16                                   0 .. N-1
+    f = u[15:8]                                   8 bits
+    m = T[i] + (((T[i+1] - T[i]) * f) >> 8)       0 .. 32767
+    sine(p)   = -m when q is 2 or 3, else m       signed 16 bits
+    cosine(p) = sine(p + 2^30)
+
+The difference ``T[i+1] - T[i]`` is not negative.
+
+Axis tracker
+------------
+
+Each tracker uses ``inc`` (32 bits, ``X_INCREMENT`` or ``Y_INCREMENT``) and
+``lp_shift`` (0 to 15), ``kp`` and ``ki`` (8 bits unsigned each, from
+``X_GAINS`` or ``Y_GAINS``). Its state registers are ``PHASE`` (32 bits),
+``MIX`` (13 bits signed), ``LP`` (20 bits signed), ``INTEG`` and ``CORR`` (32
+bits signed each). All are 0 after a datapath reset and change only at event
+edges. At E\ :sub:`m`, with all right-hand values taken before the edge::
+
+    MIX   <= (s(R0) * REF) >>> 15
+    LP    <= LP + (((MIX <<< 7) - LP) >>> lp_shift)          20-bit wrap
+    INTEG <= INTEG + ((LP * ki) >>> 8)                       32-bit wrap
+    CORR  <= INTEG + ((LP * ki) >>> 8) + ((LP * kp) >>> 4)   32-bit wrap
+    PHASE <= PHASE + inc + CORR                              32-bit wrap
+
+Here ``s(R0)`` is the position value of sample m-1 in R0, and ``REF`` is the
+cosine reference that A4 holds for sample m-1, or 0 when A4 is not valid.
+``CORR`` is the new ``INTEG`` plus the proportional term. The same registers
+give this recurrence over samples, with the same widths, which the reference
+model implements::
+
+    ref[k]    = cosine(phi[k]) for k >= 4,  0 for k < 4
+    mix[k]    = (s[k] * ref[k]) >>> 15
+    lp[0]     = 0
+    lp[k+1]   = lp[k] + (((mix[k] <<< 7) - lp[k]) >>> lp_shift)
+    integ[-1] = 0
+    integ[k]  = integ[k-1] + ((lp[k] * ki) >>> 8)
+    corr[k]   = integ[k] + ((lp[k] * kp) >>> 4),   corr[j] = 0 for j < 0
+    phi[3]    = 0
+    phi[n+1]  = phi[n] + inc + corr[n-6]
+
+After E\ :sub:`m`, ``MIX`` = mix[m-1], ``LP`` = lp[m-1], ``INTEG`` =
+integ[m-2], ``CORR`` = corr[m-2] and ``PHASE`` = phi[m+4]. The register values
+therefore enter the recurrence at these edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - Computed at
+     - Registers used
+   * - lp[k+1]
+     - E\ :sub:`k+2`
+     - ``lp_shift``
+   * - integ[k], corr[k]
+     - E\ :sub:`k+2`
+     - ``ki``, ``kp``
+   * - phi[n+1]
+     - E\ :sub:`n-3`
+     - ``inc``
+   * - coordinates of sample n
+     - E\ :sub:`n-3`
+     - applied offsets ``ox``, ``oy``
+
+Address generator
+-----------------
+
+Stages A1 to A4 advance at event edges, and each carries a valid bit that is 0
+after a datapath reset. A1 takes the pre-edge ``PHASE`` of both trackers, so
+the phase of sample n enters A1 at E\ :sub:`n-3` and reaches A4 at
+E\ :sub:`n`. The ``PHASE`` value in front of E\ :sub:`0` is the reset value and
+not a tracked phase, so A1 takes valid = 0 at E\ :sub:`0` and valid = 1 at
+all later event edges. The first four samples after a datapath reset (n = 0 to
+3) therefore find A4 not valid. They make no deposit, are counted in no frame,
+and give the trackers a reference of 0.
+
+``ox`` and ``oy`` are the applied offsets (16 bits signed, see Sharpness and
+dither) at E\ :sub:`n-3`. For sample n and each axis::
+
+    p  = phi[n] + {ox, 16'b0}          32-bit wrap
+    sv = sine(p)                       signed 16 bits
+    u  = sv + 32768                    unsigned 16 bits, 1 .. 65535
+    c  = (u * 1015) >> 16              10 bits, 0 .. 1014
+    ci = c[9:3]                        integer part, 0 .. 126
+    fc = c[2:0]                        fraction
+
+The X axis gives ``xi`` and ``fx``, the Y axis ``yi`` and ``fy``. Since ``ci``
+is at most 126, ``ci + 1`` stays inside the frame. A4 also holds each
+tracker's reference ``cosine(phi[n])``. Four ``sine_table`` instances serve the
+X address, the Y address, the X reference and the Y reference.
+
+Scatter
+-------
+
+For bank b = 2 * by + bx (bx, by in 0, 1)::
+
+    x_b = (xi[0] == bx) ? xi : xi + 1        wx = (xi[0] == bx) ? 8 - fx : fx
+    y_b = (yi[0] == by) ? yi : yi + 1        wy = (yi[0] == by) ? 8 - fy : fy
+    w_b    = wx * wy                         0 .. 64, 7 bits
+    word_b = {y_b[6:1], x_b[6:2]}            11 bits
+    half_b = x_b[1]
+    v_b    = pd * w_b                        19 bits, formed at R1
+
+The four pixels of a sample have distinct parities, so a sample gives
+one deposit to each bank, also when ``w_b`` is 0. A zero-weight deposit
+still reads and writes its pixel.
+
+Bank accumulator
+----------------
+
+A deposit reads the word at R2, captures it at R3, adds at R4 and writes at R5.
+The data written is the new 32-bit half on both halves of the word, and the
+bit mask selects the deposit's half only. With ``old`` the pixel's half before
+the deposit::
+
+    if old.sum + v > 4194303 or old.weight + w > 1023:
+        new = old                            the whole deposit is dropped
+    else:
+        new.sum = old.sum + v,  new.weight = old.weight + w
+
+Dropping the whole deposit keeps the quotient equal to the mean of the deposits
+that the pixel took.
+
+Deposits to one bank are at least two cycles apart, so deposit n+1 reads at R2
+before deposit n writes at R5. One forwarding register per bank holds valid,
+buffer, word, half and new value of the previous deposit. When the deposit at
+R4 matches it in valid, buffer, word and half, the forwarded value replaces the
+captured read data as ``old``. The buffer bit is part of the compare because the
+last deposit of a frame and the first of the next often hit the same pixel.
+
+Frame control
+-------------
+
+``FRAME_LENGTH`` sets the frame length in samples. The effective length is
+``Leff = max(FRAME_LENGTH, 17408)`` and is latched at the event edge of each
+frame's first sample. Frames are numbered f = 0, 1, 2 from the datapath reset,
+and frame 0 starts with sample 4. When a frame has taken ``Leff`` samples
+(compared with >=), the next sample is the first of the next frame and goes to
+the other buffer. Its event edge is the swap edge. At the swap edge the buffer
+bit flips for that sample, the dither phase advances and the dither update is
+applied. The buffer bit travels with each deposit.
+
+Frame done falls 8 ``clk`` cycles after the event edge of a frame's last sample,
+three cycles after its last deposit is written. It sets ``STATUS.frame_done``, latches
+``FRAME_SAMPLES``, increments ``FRAME_COUNT`` and starts the readout of the
+finished buffer. Frame 0 fills buffer 0.
+
+After ``rst_n`` and after a soft reset, the start-up clear writes zero with a
+full mask to words 0 to 2047 of all eight frame-buffer macros, one word per
+cycle in each macro, in 2048 cycles. ``STATUS.clear_busy`` is 1 meanwhile and
+the FIFO stays in reset until the clear ends.
+
+The minimum length of 17408 samples takes at least 34816 cycles, which keeps
+the readout of one frame (33792 cycles and its pipeline) within the next frame.
+
+Readout and pixels
+------------------
+
+The readout drains the finished buffer in raster order, y = 0 to 127 and
+x = 0 to 127. Pixel (x, y) lies in bank {y[0], x[0]}, word {y[6:1], x[6:2]},
+half x[1], so a word holds pixels x and x + 2 of one line and is read once. The
+readout clears each word with a full-mask zero write after reading it. The
+pixel value is::
+
+    weight == 0:  pixel = 0, and the pixel is marked invalid
+    otherwise:    pixel = min(1023, floor(sum / (4 * weight)))
+
+The divider is a pipelined restoring divider that delivers one pixel every two
+cycles.
+
+Sharpness and dither
+--------------------
+
+The line buffer word is ``{5'b0, valid, pixel[9:0]}``. The current line is
+written at address {y[0], x} and the previous line is read at {~y[0], x}. The
+energy of a frame is::
+
+    E = sum over x = 1..127, y = 0..127 of (p(x,y) - p(x-1,y))^2
+      + sum over x = 0..127, y = 1..127 of (p(x,y) - p(x,y-1))^2
+
+A difference counts only when both of its pixels are valid, so a pixel without
+samples adds nothing. E has 36 bits and cannot overflow. It is final at the end
+of the frame's readout, when ``ENERGY_LOW`` and ``ENERGY_HIGH`` latch it.
+
+The dither phase of frame f is d(f) = f mod 4, with 0 for X+, 1 for X-, 2 for
+Y+ and 3 for Y-. With ``DITHER.amplitude`` = A and ``CONTROL.dither_enable``
+set, the applied offsets for frame f are (16-bit wrap)::
+
+    ox = X_OFFSET + (d == 0 ? A : d == 1 ? -A : 0)
+    oy = Y_OFFSET + (d == 2 ? A : d == 3 ? -A : 0)
+
+With dither disabled, ``ox = X_OFFSET`` and ``oy = Y_OFFSET``. At the swap edge
+that starts frame f, for f >= 3 and with dither enabled, the sharpness unit
+updates one offset by ``S = DITHER.step``:
+
+* if d(f-2) = 1, it compares E(f-3), taken at X+, with E(f-2), taken at X-.
+  ``X_OFFSET`` grows by S when E(f-3) is larger, shrinks by S when E(f-2) is
+  larger, and stays when they are equal.
+* if d(f-2) = 3, it does the same for ``Y_OFFSET`` with E(f-3) at Y+ and
+  E(f-2) at Y-.
+
+Both energies come from completed readouts, because the readout of frame f-2
+ends within frame f-1. A sample reads the offsets at the event edge three
+samples before its own, so the offsets of a new frame apply from its sample
+index 4. Samples 0 to 3 of a
+frame still use the previous frame's offsets.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Instances
+     - Use
+   * - ``RM_IHPSG13_1P_2048x64_c2_bm_bist``
+     - 784.48 x 626.7
+     - 8
+     - ``u_buffer_a/u_macro`` and ``u_buffer_b/u_macro`` in ``u_bank0`` to
+       ``u_bank3``
+     - frame buffers 0 (A) and 1 (B), one macro per bank each
+   * - ``RM_IHPSG13_1P_256x16_c2_bm_bist``
+     - 236.8 x 118.78
+     - 1
+     - ``u_sharpness/u_line_buffer/u_macro``
+     - gradient line buffer
+
+A frame-buffer word holds two pixels of one line:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:42
+     - sum of half 1 (22 bits)
+   * - 41:32
+     - weight of half 1 (10 bits)
+   * - 31:10
+     - sum of half 0
+   * - 9:0
+     - weight of half 0
+
+Each macro has one port. In each bank the macro of the filling buffer serves
+the deposits, which read on one ``clk`` parity and write three cycles later on
+the other, so its port is not asked twice in one cycle. The macro of the
+draining buffer serves the readout's drain reads and clearing writes, and the
+start-up clear writes both. ``A_DLY`` is tied to 1 and the BIST inputs are tied
+off (``A_BIST_EN`` = 0).
+
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Frequency
+     - Drives
+   * - ``clk``
+     - pad
+     - 85 MHz (11.765 ns)
+     - the whole core but the two below
+   * - ``adc_dco``
+     - pad, asynchronous
+     - 42.5 MHz
+     - FIFO write side and its reset synchronizer
+   * - ``spi_sck``
+     - pad, asynchronous
+     - 10 MHz at most
+     - SPI bit counter, shift register and handshake toggles
+   * - ``adc_clk``
+     - ``clk`` register (``slot_phase``)
+     - ``clk`` / 2
+     - ADC, generated clock on its port
+   * - ``pix_clk``
+     - ``clk`` register toggling in each cycle
+     - ``clk`` / 2
+     - host, generated clock on its port
+
+The pixel output registers load only in the cycle in which the ``pix_clk``
+register is 1, so pixel data, ``pix_fv`` and ``pix_lv`` change at the ``clk``
+edge at which ``pix_clk`` falls. The constraint that tells the timer so is
+checked by a testbench assertion.
+
+Clock gates (``clock_gate`` around ``sg13g2_slgcp_1``) cover the per-sample
+event registers, the bank pipelines, the readout and the divider. Their enables
+come from a register with little logic after it, so the gate's enable path is
+short. ``scan_en`` drives the test input of all gates.
+
+The design is timed in two modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``clk``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - 85 MHz
+     - ``clk``, ``adc_dco``, ``spi_sck``, ``adc_clk``, ``pix_clk``
+   * - ``shift``
+     - 1
+     - free
+     - 20 MHz
+     - ``clk`` alone
+
+With ``test_mode`` = 1 the clock muxes ``u_dco_mux`` and ``u_sck_mux`` replace
+``adc_dco`` and ``spi_sck`` by ``clk``. Mode ``shift`` leaves ``scan_en`` free,
+so both scan shift and scan capture are timed at 20 MHz, and the paths between
+the merged domains carry no exception. Their hold is repaired at the slow and
+the fast corner.
+
+
+Resets
+======
+
+``rst_n`` resets everything asynchronously and is released through
+``reset_sync`` in the ``clk`` and the ``adc_dco`` domain. A soft reset resets
+the ``clk`` datapath but not the register file, the SPI logic or the pixel clock
+divider, so you can go on using the SPI port. The ADC FIFO has one reset,
+``fifo_reset``, formed in ``clk`` from the synchronized ``rst_n``, soft reset,
+the start-up clear, capture disabled and the overrun restart. It is asserted
+asynchronously on both sides, released on the read side first and on the write
+side through an ``adc_dco`` synchronizer, so both pointers restart
+together. The SPI bit counter and shift register are held in reset while
+``spi_cs_n`` is high or the core is in ``rst_n`` reset. The handshake toggles
+and holding registers are reset by ``rst_n`` alone, which is why the host keeps
+``spi_cs_n`` high while ``rst_n`` is low.
+
+What each reset does alone, its minimum length and the clearing time after it
+are given in *nefyn-lsr interface*, section Resets.
+
+
+Test
+====
+
+All flip-flops are scanned, and the flow inserts the scan chains. There are
+four chains, balanced within 5%. Chain i (0 to 3) takes scan-in from the
+input net of the ``adc_pd[i]`` pad and ends at the output register that drives
+``pix_data[i]``, so no mux follows the chain end and the pixel bus keeps its
+timing. No chain ends on the first stage of a synchronizer. The RTL has no scan
+muxes, and ``scan_en`` and ``test_mode`` are ports of ``lsr_core``.
+
+``test_mode`` = 1 switches ``adc_dco`` and ``spi_sck`` to ``clk``, bypasses the
+reset synchronizers and blocks all resets but ``rst_n``. Soft reset, capture
+disable and ``spi_cs_n`` are gated off, and the FIFO reset is ``rst_n`` alone,
+so no scanned flop can reset another during shift or capture. ``scan_en`` opens
+the clock gates. The SRAM macros are not on the chains. After a scan test you
+apply ``rst_n``, and the start-up clear removes whatever the test left in the
+frame buffers.
+
+
+Floorplan
+=========
+
+The die is square and the core is sized for 52% utilization, macros included.
+Cells are estimated at 0.65 mm\ :sup:`2` after scan, clock tree and hold repair.
+With eight frame-buffer macros of 491,634 um\ :sup:`2` and the line buffer of
+28,127 um\ :sup:`2`::
+
+    core side = sqrt((8 x 491,634 + 28,127 + 650,000) / 0.52)
+              = sqrt(4,611,199 / 0.52) = 2,977.9 um
+
+The pad ring is 320 um deep with the bond pads and the seal ring, and about
+41 um between the core and the pad cells holds the core ring, so the die is
+about 3.70 mm on a side. At this trial stage the outline is an estimate. It is
+fixed at RTL freeze from the synthesized cell area.
+
+Data flow west to east. The FIFO, trackers, address generator, scatter and SPI
+logic fill a west strip. The eight frame-buffer macros stand in two columns and
+two bank rows, and the readout, divider and sharpness unit with the line buffer
+fill an east strip.
+
+::
+
+                  N: 4 ADC, SPI, irq, scan_en, test_mode, 9 supply
+         +-----------+------------------+------------------+---------+
+         |           | A0  R0, pins down| A1  R0           |         |
+         |           |  bank 0 channel  |  bank 1 channel  |         |
+         |           | B0  MX, pins up  | B1  MX           |         |
+   W:    | west      |..... 40 um gap between bank rows ...| east    |   E:
+   clk,  | strip     | A2  R0           | A3  R0           | strip   |   pixel
+   adc_  | 995 um    |  bank 2 channel  |  bank 3 channel  | 374 um  |   bus,
+   dco,  |           | B2  MX           | B3  MX           |         |   7
+   adc_  | FIFO (SW) +------------------+------------------+ readout,|   supply
+   clk,  | trackers, |       south channel 75 um           | divider,|
+   15    | address,  |                                     | sharp-  |
+   ADC,  | scatter,  |                                     | ness,   |
+   2 sup | SPI (NW)  |                                     | line buf|
+         +-----------+-------------------------------------+---------+
+                  S: rst_n, VDD, VSS, 17 ADC
+
+The vertical stack sets the channel widths. Four macros, two bank channels, the
+gap between the bank rows and the south channel must fit the core side::
+
+    4 x 626.7 + 2 x 175 + 40 + 75 = 2,971.8 um    (6.1 um to spare)
+
+The horizontal line gives the east strip::
+
+    2,977.9 - 995 - 2 x 784.48 - 40 = 373.9 um
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Size (um)
+     - Holds
+   * - west strip
+     - 995 wide
+     - FIFO (southwest), trackers, address generator, scatter, SPI (northwest)
+   * - bank channels
+     - 175 high
+     - each bank's pipeline, read-capture and drain-capture registers
+   * - gap between bank rows, gap between columns
+     - 40
+     - buses and clock trunk
+   * - south channel
+     - 75 high
+     - wiring from the south ADC pads to the FIFO
+   * - east strip
+     - 373.9 wide
+     - readout, divider, sharpness, line buffer
+
+Macro origins in core coordinates (lower left, um), at the estimated core side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Macro A (buffer 0), R0
+     - Macro B (buffer 1), MX
+   * - 0
+     - (995.0, 2345.1)
+     - (995.0, 1543.4)
+   * - 1
+     - (1819.48, 2345.1)
+     - (1819.48, 1543.4)
+   * - 2
+     - (995.0, 876.7)
+     - (995.0, 75.0)
+   * - 3
+     - (1819.48, 876.7)
+     - (1819.48, 75.0)
+
+All macro pins lie on one long edge (the south edge in R0). Each bank's two
+macros face each other across the bank channel, A above with pins down and B
+below with pins up, so the bank's logic sits between its two pin rows. The
+``A_DOUT`` pins spread over the macro's whole 784 um width, so the capture
+registers are spread along the channel, each within about 150 um of its pin.
+The macros of the two bank rows stand back to back across the 40 um gap. The
+line buffer is placed in the east strip at mid-height, in R0. Each macro has a
+5 um halo without standard cells, which the 6.1 um margin at the north edge
+allows.
+
+Metal1 to Metal4 are blocked over the macros. The deposit buses (4 x 40 bits:
+valid, buffer, 11-bit word, half, 19-bit value, 7-bit weight) run from the
+scatter registers east along the bank channels on Metal3 and Metal5, single
+cycle with repeaters. The readout buses (4 x 64 bits) run from each bank's
+drain-capture register east along the same channels to the readout and are
+registered at both ends. Banks 1 and 3 are the farthest for deposits, and
+banks 0 and 2 for readout. The bus plan records each bus's layers, repeaters,
+stations and worst stage slack from flat extracted timing.
+
+Pads
+----
+
+There are 20 pads on each side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Side
+     - Pads, in order
+   * - West
+     - From the south corner ``clk``, then ``adc_dco`` and ``adc_clk`` in the
+       southern quarter, ``IOVDD``, ``IOVSS`` and 15 ADC data pads.
+   * - South
+     - From the west corner ``rst_n``, ``VDD``, ``VSS`` and 17 ADC data pads.
+   * - North
+     - Four ADC data pads at the west end, then ``spi_sck``, ``spi_cs_n``,
+       ``spi_mosi``, ``spi_miso``, ``irq``, ``scan_en``, ``test_mode``, and
+       3 ``VDD``, 3 ``VSS``, 1 ``IOVDD`` and 2 ``IOVSS``.
+   * - East
+     - The pixel bus with ``pix_clk`` in the middle of its group, and 2
+       ``VDD``, 2 ``VSS``, 2 ``IOVDD`` and 1 ``IOVSS`` spread among its pads.
+
+All outputs use 16 mA or 30 mA pads, because a 4 mA pad takes about
+8.6 ns into 10 pF. The FIFO sits in the southwest, next to ``adc_dco`` and to
+the south channel that brings in the south ADC pads.
+
+
+Clock tree
+==========
+
+The ``clk`` root buffer sits at the inner edge of the pad in the southwest. A
+planned trunk of large buffers (about one ``sg13g2_buf_16`` per millimetre) on
+double-width, double-spaced wires runs north through the west strip beside the
+macro column on Metal4 and east along both bank channels on Metal5. The tree
+builder balances the leaves from its taps. Clock gates sit at the taps, and the
+leaf tree has at most three levels. The farthest sink, at the north end of the
+east strip, is about 6.0 mm of Manhattan distance from the pad.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Slow corner with derates
+   * - pad and root
+     - 0.5 ns
+   * - trunk
+     - 1.2 ns
+   * - gates and leaf tree
+     - 1.2 ns
+   * - total, against 3.5 ns
+     - about 2.9 ns
+
+Insertion is measured from the ``CLK`` pad to each sink, SRAM clock pins
+included, and skew must stay within 0.6 ns. The SRAM clock pins are balanced up
+to 0.4 ns ahead of their bank's registers, inside the skew budget. An early
+macro clock helps both the read path and the input hold and costs only input
+setup, which has over 9 ns to spare.
+
+The ``adc_dco`` tree is small and local to the FIFO, and its insertion is held
+to the ADC input budget (see Budgets). The ``spi_sck`` tree is local to the SPI
+logic in the northwest.
+
+
+Power grid
+==========
+
+TopMetal1 (vertical) and TopMetal2 (horizontal) carry the core ring and the
+grid, fed from the supply pads through the pad ring. The standard-cell rails are
+on Metal1 and connect to TopMetal1. Metal5 straps (horizontal) cross the SRAMs'
+vertical Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and tie them to
+TopMetal1. Signals pass over a macro on Metal5 only between those straps.
+
+The ring has one band per supply on each layer, as wide as the 41 um beside the
+core allows (about 18 um each). A wide ring matters because the west side has
+no core supply pad. Between the ``VDD`` pad near the southwest corner and the
+first ``VDD`` pad on the north side, the ring runs about 5 mm.
+
+The static drop budget is 3% of 1.2 V (36 mV) on ``VDD`` and on ``VSS``. The
+chip is one level, so the whole budget belongs to it. A first estimate at an
+assumed 100 mW (83 mA per rail), well above what 31,000 cells and four active
+macros are expected to draw, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Estimate
+   * - grid mesh (2.2 um straps at 75.6 um pitch on both top layers) to the
+       core centre
+     - about 4 mV
+   * - west ring, 25 mA over 5 mm of 18 um TopMetal1, if the mesh carried
+       none of it
+     - about 18 mV
+   * - Metal1 rails and via stacks
+     - about 2 mV
+   * - total, against 36 mV
+     - about 24 mV
+
+The grid also stays within the DC current-density limits of the technology LEF.
+TopMetal1 allows 15 mA per um of width, so neither the ring nor a strap comes
+near the limit. The sign-off measures the drop at the workload's power.
+
+
+Budgets
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Item
+     - Budget
+   * - SRAM read
+     - 9.1 to 9.2 ns clock-to-output at the slow corner at real slews (kit
+       Liberty), 9.6 ns with the 5% derate. With 0.35 ns uncertainty and
+       0.33 ns scan-flop setup, about 1.5 ns is left for wire and clock skew, so
+       the capture register must be within about 150 um of its pin.
+   * - SRAM input hold
+     - 1.0 to 1.16 ns at the slow corner (1.38 ns on ``A_ADDR``) and 0.43 to
+       0.64 ns at the fast corner. With the macro clocked 0.4 ns early, about
+       one ``sg13g2_dlygate4sd3_1`` per pin on about 1,100 pins. One 32-bit
+       value is written to both halves under the bit mask, which halves the
+       distinct data nets.
+   * - placed timing
+     - within 5% of the period (-0.59 ns) at the slow corner after placement,
+       with scan flops, clock gates, OCV and uncertainty, before the first full
+       pass
+   * - pixel output
+     - 11.765 ns less 10 ns output delay, 0.35 ns uncertainty and 0.43 ns of
+       derate on the two 4.3 ns pad delays leaves about 1 ns for skew between
+       the data and ``pix_clk`` registers, which share one leaf buffer.
+   * - ADC input
+     - 14.5 ns setup window (23.53 ns less 9 ns). Hold needs the ``adc_dco``
+       insertion within 1.05 ns at the slow corner, pad and test clock mux
+       included, and about 0.5 ns of delay on each input, which the setup
+       window absorbs.
+   * - cells
+     - 31,000 planned at first synthesis, with ``SINE_ENTRIES`` set to come
+       nearest to it. Hold and tree repair add 1,000 to 3,000 cells later.
+   * - IR drop
+     - 3% per rail (36 mV), all of it for this one level
+
+The SRAM figures come from the kit's slow-corner and fast-corner Liberty views.
+The floorplan, the cell area and the IR-drop estimate are trial estimates until
+RTL freeze and the first routed run.
+
+
+Verification and sign-off
+=========================
+
+This document and the bit-accurate reference model come before the RTL. The
+self-checking top-level testbench is written from this document and *nefyn-lsr
+interface* by an author other than the RTL's. It compares whole frames,
+energies and register reads with the reference model. Its runs are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - Covers
+   * - ``workload``
+     - Sustained frames at full rate. Prints ``FIGURE cycles_per_sample``
+       (``clk`` cycles between two frame-done interrupts divided by
+       ``FRAME_SAMPLES``, at most 2.0) and gives the activity for power.
+   * - ``resets``
+     - Each reset alone in mid-traffic, and an access in the first cycle after
+       each reset ends. A soft reset during readout.
+   * - ``reset_mix``
+     - Resets together and overlapping, at their minimum lengths, from a random
+       start state. Soft reset and capture disable at each FIFO pointer value.
+   * - ``reset_cycles``
+     - Each reset at its minimum length in each cycle of a transfer between
+       clocks (FIFO write and pointer crossing, SPI request and acknowledge).
+   * - ``swap``
+     - A frame boundary between two deposits to one pixel, deposits in flight
+       at the swap, and the drain and clear of one buffer while the other fills.
+   * - ``saturation``
+     - Pixels driven past the 22-bit sum and the 10-bit weight.
+   * - ``edges``
+     - Frame edges and corners, coordinates 0 and 126.75, and pixels that take
+       no sample.
+   * - ``dco_sweep``
+     - ``adc_dco`` phases across the ``clk`` period, jitter, a missing and an
+       extra edge, overrun and restart.
+   * - ``spi``
+     - Reads and writes at 10 MHz, a write in the first cycle after ``rst_n``,
+       ``spi_cs_n`` rising one ``clk`` cycle after the last ``spi_sck`` edge of
+       a write, frames cut short, W1C against a hardware set, a late read.
+   * - ``frame_length``
+     - ``FRAME_LENGTH`` written mid-frame below the current count, below the
+       minimum, and in the swap cycle.
+   * - ``dither``
+     - Several dither cycles with steps in both directions, equal energies, and
+       a host offset write in the update cycle.
+
+The project's scripts cover what the sign-off command does not measure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Script
+     - Checks
+   * - latency simulation (``make latency``)
+     - Capture-to-write latency over a sweep of ``adc_dco`` phases, with one
+       standing entry and with a synchronizer delayed by one cycle. It may look
+       inside the design, fails above the limit of section Latency, and reports
+       the worst edge count, which is expected to be 10.
+   * - Murphi models (``make model``)
+     - The bank pipeline cycle by cycle (read, capture, add, write,
+       forwarding, drain and clear) with the buffer swap, and the messages
+       that hand a buffer between filling, frame done, draining and clean. They
+       check ownership, data, order and deadlock at the smallest size at which
+       requests collide, with sums reduced to small counters. Each
+       counterexample becomes a bench case. They run outside CI.
+   * - floorplan check
+     - Utilization, macro positions, halos and orientations, pin sides, routing
+       layers and scan chains of the placed design, in CI.
+   * - scan shift simulation
+     - Alternating patterns through each chain in ``test_mode``.
+   * - four-state reset simulation
+     - An Icarus run from unknown state, in which no control output and no
+       macro control pin may be unknown after ``rst_n``.
+   * - insertion and skew script
+     - ``clk`` insertion and skew from the ``CLK`` pad to each sink, SRAM
+       clock pins included, ``adc_dco`` insertion, and the skew of the pixel
+       output registers, against the budgets of sections Clock tree and
+       Budgets.
+
+``signoff`` runs one configuration, ``signoff/nefyn_lsr.toml``, with modes
+``func`` and ``shift`` at the slow, typical and fast corners. Its checks (lock,
+design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure,
+crossings, placement, macros, grid, routing, antenna, power, ir, drc, lvs,
+corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions,
+goals and record) sign the design off together with the scripts above. The
+targets are kept in ``signoff/nefyn_lsr.limits.toml``, and each timing
+exception carries a written reason.
