@@ -5,10 +5,11 @@ nefyn-lsr design review
 Before design work the plan was reviewed independently against the
 requirements by working concrete cases through it: area and pin counts against
 the floorplan, timing budgets across boundaries and corners, the clock and power
-plans, and the design's hazards. A second review of the revised plan added the last two
-rows. Each row gives a fault that a case shows, its fix as now stated in
-*nefyn-lsr plan* and *nefyn-lsr interface*, and the test or run that covers it.
-A later change to the architecture is reviewed the same way.
+plans, and the design's hazards. A second review of the revised plan added rows
+18 and 19, and the change to the bank pipeline added row 20. Each row gives a
+fault that a case shows, its fix as now stated in *nefyn-lsr plan* and
+*nefyn-lsr interface*, and the test or run that covers it. A later change to
+the architecture is reviewed the same way.
 
 Bench runs are named after their plusargs (``workload``, ``resets`` and so on).
 The project's scripts and the ``signoff`` checks are named as in *nefyn-lsr
@@ -29,9 +30,9 @@ plan*, section Verification and sign-off.
        write falls at edge 11, or 12 with a late synchronizer.
      - serious
      - The tracker phase runs four samples ahead, so addresses, weights and
-       bank words wait in A4 and only the weighted value waits for the sample.
-       R0 to R5 end at edge 10 at most. A second standing entry is an overrun
-       (status bit, ``irq``, FIFO restart).
+       bank words wait in A4 and only the weighted value waits for the sample
+       (see also row 20). A second standing entry is an overrun (status bit,
+       ``irq``, FIFO restart).
      - ``make latency`` (``adc_dco`` phase sweep, one standing entry, a
        synchronizer late by one cycle), ``dco_sweep``
    * - 2
@@ -180,3 +181,14 @@ plan*, section Verification and sign-off.
        no exception between the merged domains, so capture paths are timed at
        20 MHz and their hold is repaired at both corners.
      - ``signoff`` slack in mode ``shift``, slow and fast
+   * - 20
+     - One standing entry makes each later sample load one slot late, so R0
+       loads at edge 5 or 6, not 4 or 5. With the read at R2 and the write at
+       R5, the last write falls at edge 11, and at edge 12 (over 11 cycles)
+       with a late synchronizer.
+     - serious
+     - The bank read is issued straight from A4 one edge after the sample
+       loads, over an early read bus to each bank, so the write moves to R4
+       and the worst case to edge 11 (*nefyn-lsr plan*, section Latency).
+     - ``make latency``, ``dco_sweep``, ``make model`` (bank pipeline),
+       ``swap``

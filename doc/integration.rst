@@ -97,9 +97,8 @@ The ADC must be clocked by ``adc_clk`` (``clk`` / 2, 42.5 MHz) and must return
 ``adc_dco`` with one rising edge per ``adc_clk`` cycle, at a fixed delay and
 with less than 11.7 ns of peak-to-peak variation. Its data must change between
 1 ns and 9 ns after each ``adc_dco`` rising edge at the chip's pins, board delay
-included. ``adc_clk`` stops low during ``rst_n`` and for 16 cycles during a soft
-reset, so the ADC must tolerate short gaps in its clock. Its first samples after
-a gap are taken like any others.
+included. ``adc_clk`` stops low during ``rst_n`` and keeps running through a
+soft reset. The ADC's first samples after ``rst_n`` are taken like any others.
 
 
 SPI host
@@ -109,9 +108,11 @@ The host must follow these rules:
 
 * Use SPI mode 0 at 10 MHz or slower, MSB first. A write frame is 40 clocks and
   a read frame 48 clocks, with 8 turnaround clocks before the data.
-* Keep ``spi_cs_n`` high while ``rst_n`` is low. A frame may start as soon as
-  ``rst_n`` has risen, with the first ``spi_sck`` rising edge at least 50 ns
-  after both ``spi_cs_n`` falling and ``rst_n`` rising.
+* Keep ``spi_cs_n`` high and ``spi_sck`` low while ``rst_n`` is low and as it
+  rises. A frame may start as soon as ``rst_n`` has risen, with the first
+  ``spi_sck`` rising edge at least 50 ns after both ``spi_cs_n`` falling and
+  ``rst_n`` rising.
+* Keep ``spi_sck`` low when ``spi_cs_n`` falls.
 * Keep ``spi_cs_n`` high for at least 100 ns between frames.
 * Drive ``spi_mosi`` and ``spi_cs_n`` so that they arrive within 40 ns of the
   ``spi_sck`` falling edge, and leave the chip 10 ns of each half period for
@@ -145,10 +146,7 @@ estimates, or still open, until RTL freeze or the first routed run:
 
 * the die size, about 3.70 mm square with a 2.978 mm core, which is fixed at
   RTL freeze from the synthesized cell area,
-* the cell count (31,000 planned) and the power, on which the IR-drop estimate
-  rests,
-* the cycle counts marked **[TBD]** in *nefyn-lsr interface*, such as the delay
-  from frame done to the first pixel and the exact clearing times after each
-  reset,
+* the cell count after scan, clock tree and hold repair, and the power, on
+  which the IR-drop estimate rests,
 * the SRAM timing budgets, which rest on the kit's Liberty views of the
   macros.

@@ -11,9 +11,6 @@ This document specifies what you see at the ports and registers, fully enough
 to verify the chip from it. The arithmetic of the pixel values is given in
 *nefyn-lsr plan*, section Sample arithmetic.
 
-A few cycle counts are still to be taken from the RTL. They are marked
-**[TBD]**.
-
 
 Ports
 =====
@@ -164,21 +161,23 @@ at each rising edge of ``adc_dco`` into a 4-entry FIFO.
 
 The read side loads one entry in each sample slot in which one is visible
 (*nefyn-lsr plan*, section Latency). Under the rule for ``adc_dco`` above, at
-most one entry stands in the FIFO and a sample's last deposit is written at
-most 10 ``clk`` edges after the ``adc_dco`` edge that captured it.
+most one entry stands in the FIFO, and a sample's last deposit is written
+within 11 ``clk`` cycles of the ``adc_dco`` edge that captured it.
 
 No sample is written while the FIFO is in reset. The FIFO reset is active
 during ``rst_n``, a soft reset, the start-up clear, while
-``CONTROL.capture_enable`` is 0, and for an overrun restart. It lasts at least 4
-``clk`` cycles. The write side accepts samples from the third rising edge of
-``adc_dco`` after the read side is released, or the fourth when the release
-falls close to an ``adc_dco`` edge.
+``CONTROL.capture_enable`` is 0, and for an overrun restart. It is held for at
+least 4 ``clk`` cycles from the edge at which it asserts, and its read side is
+released one edge after all of these sources have ended. The write side
+accepts samples from the third rising edge of ``adc_dco`` after the read side
+is released, or the fourth when the release falls close to an ``adc_dco``
+edge.
 
 An overrun is detected in a sample slot in which the read side sees three or
-more entries. No sample is loaded in that slot. ``STATUS.overrun`` is set, all
-entries in the FIFO are dropped, and the FIFO reset restarts capture. A missing
-``adc_dco`` edge only leaves a bubble. Samples that the FIFO drops or does not
-take are absent. The frame goes on with the next sample that arrives,
+more entries. No sample is loaded in that slot. ``STATUS.overrun`` is set, and
+the FIFO reset restarts capture, which drops every entry then in the FIFO. A
+missing ``adc_dco`` edge only leaves a bubble. Samples that the FIFO drops or
+does not take are absent. The frame goes on with the next sample that arrives,
 because frames are counted in samples.
 
 
@@ -222,9 +221,10 @@ line. A frame is made of 128 lines of 132 pixel clocks each.
      - 516 at least
 
 ``pix_data`` is 0 whenever ``pix_lv`` is 0. A pixel that took no sample reads
-0. The first pixel of a frame appears **[TBD]** ``clk`` cycles after that
-frame's frame done. ``pix_clk`` runs whenever the chip is out of ``rst_n``
-reset, also between frames and during a soft reset.
+0. The first pixel of a frame reaches ``pix_data`` at the 21st or 22nd ``clk``
+edge after the edge at which that frame's ``STATUS.frame_done`` is set,
+depending on the ``pix_clk`` phase. ``pix_clk`` runs whenever the chip is out
+of ``rst_n`` reset, also between frames and during a soft reset.
 
 
 SPI port
@@ -237,7 +237,7 @@ byte holds the direction in bit 7 (1 for a write, 0 for a read) and the
 register address in bits 6:0. Registers are 32 bits wide.
 
 In the tables, edge k is the k-th rising edge of ``spi_sck`` after
-``spi_cs_n`` falls.
+``spi_cs_n`` falls, counted from 1.
 
 Write frame, 40 edges:
 
@@ -288,32 +288,35 @@ Read frame, 48 edges:
    * - 9 to 16
      - ignored (turnaround)
      - 0
-     - The ``clk`` side reads the register into the read holding register and
-       toggles the acknowledge.
-   * - falling edge after edge 16
-     -
-     - data bit 31
-     - The shift register loads the read holding register.
+     - The ``clk`` side takes the register value at the third ``clk`` edge
+       after edge 8, or the fourth when edge 8 falls close to a ``clk`` edge,
+       and toggles the acknowledge. At edge 16 the shift register loads the
+       read data.
    * - 17 to 48
      - ignored
      - data bits 31 to 0, sampled by the host at these edges
-     - ``spi_miso`` changes after each falling edge.
+     - The falling edge after edge 16 + k drives bit 31 - k.
    * - 49 and later
      - ignored
      - 0
      -
 
-The acknowledge reaches the ``spi_sck`` side through a two-flop synchronizer
-clocked by ``spi_sck``. If it has not arrived by the falling edge after edge 16,
-the read returns 0 and ``STATUS.spi_late`` is set. At 10 MHz the ``clk`` side
-has about 700 ns for a read, far more than it needs, so a late read means that
-``clk`` was stopped or ``spi_sck`` ran too fast.
+``spi_miso`` comes from a register clocked on the falling edge of ``spi_sck``.
+It is 0 while ``spi_cs_n`` is high, during the command and the turnaround, and
+after bit 0. The acknowledge reaches the ``spi_sck`` side through a two-flop
+synchronizer clocked by ``spi_sck``. If it has not passed both flops before
+edge 16, the shift register loads 0 and ``STATUS.spi_late`` is set. At 10 MHz
+the ``clk`` side has about 600 ns from edge 8 to edge 14, at which the first
+flop must take the acknowledge, far more than the three ``clk`` cycles it
+needs. A late read therefore means that ``clk`` was stopped or ``spi_sck`` ran
+too fast.
 
-A write frame that ends before edge 40 writes nothing. A read frame cut short after
-edge 8 still reads the register, which has no effect because no register
-changes when it is read. A committed write reaches its register **[TBD]**
-``clk`` cycles after edge 40. Writes take effect in the order of their frames,
-and a read frame after a write frame returns the written value.
+A write frame with fewer than 40 edges writes nothing. A read frame cut short
+after edge 8 still reads the register, which has no effect because no register
+changes when it is read. The register file takes a committed write at the third
+``clk`` edge after edge 40, or the fourth when edge 40 falls close to a ``clk``
+edge. Writes take effect in the order of their frames, and a read frame after a
+write frame returns the written value.
 
 .. list-table::
    :header-rows: 1
@@ -437,29 +440,32 @@ Notes on the fields:
 * ``CONTROL.capture_enable`` is 0 after ``rst_n``, so the chip takes no sample
   until you set it. Set ``FRAME_LENGTH``, the increments, gains and offsets
   first.
-* ``STATUS.clear_busy`` is 1 while the start-up clear runs, so ``STATUS``
-  reads 0x00000100 right after ``rst_n`` and after a soft reset.
+* ``STATUS.clear_busy`` is 1 from a reset until the start-up clear ends, the
+  16 cycles of a soft reset included, so ``STATUS`` reads 0x00000100 right
+  after ``rst_n`` and after a soft reset.
   ``STATUS.filling_buffer`` gives the buffer that the current frame fills. It
   flips at the swap edge.
 * ``FRAME_LENGTH`` below 17408 acts as 17408. It is latched at the first sample
   of each frame, so a write takes effect with the next frame to start.
 * The increments, gains and offsets take effect at the first event edge after
   the write. The sample that each value first reaches is given in *nefyn-lsr
-  plan*, section Axis tracker.
+  plan*, sections Axis tracker and Sharpness and dither.
 * With ``CONTROL.dither_enable`` set, the chip adds the dither amplitude to the
   offsets for alternate frames and steps ``X_OFFSET`` and ``Y_OFFSET`` itself,
   as given in *nefyn-lsr plan*, section Sharpness and dither. The first update
   after you set ``dither_enable`` can compare two frames taken without dither.
 * ``FRAME_SAMPLES`` and ``FRAME_COUNT`` are latched at frame done.
   ``ENERGY_LOW`` and ``ENERGY_HIGH`` are latched together at the end of each
-  readout, **[TBD]** ``clk`` cycles after that frame's frame done. If you read
-  both soon after the frame-done interrupt, they belong to the same frame.
+  readout, 33,808 or 33,809 ``clk`` cycles after that frame's frame done. If
+  you read both soon after the frame-done interrupt, they belong to the same
+  frame.
 * ``FRAME_SAMPLES``, ``FRAME_COUNT``, ``ENERGY_LOW`` and ``ENERGY_HIGH``
-  describe the datapath's frames and read 0 after a soft reset. All other
-  registers keep their values through a soft reset.
-* A read returns the register's value at one ``clk`` edge shortly after edge 8
-  of the frame. When a hardware update falls near that edge, the read returns
-  the whole old value or the whole new one.
+  describe the datapath's frames and read 0 after a soft reset, which also
+  clears the dither history. All other registers keep their values through a
+  soft reset.
+* A read takes the register's value at one ``clk`` edge (see SPI port). When a
+  hardware update falls near that edge, the read returns the whole old value
+  or the whole new one.
 
 ``irq`` is a registered output::
 
@@ -490,24 +496,22 @@ part and the longest clearing time applies.
        ``pix_clk`` stop low.
      - SRAM contents, which the start-up clear then zeroes.
      - 4 ``clk`` cycles (47 ns), with ``clk`` running
-     - The ``clk`` domain leaves reset at the second ``clk`` edge after
-       ``rst_n`` rises, or the third when ``rst_n`` rises close to an edge. The start-up clear then runs for 2048 cycles, and
-       ``clear_busy`` falls **[TBD]** (planned 2056) ``clk`` cycles after
-       ``rst_n`` rises.
+     - Start-up clear, then capture, as in the first table below.
    * - soft reset (``CONTROL.soft_reset`` written 1)
-     - The ``clk`` datapath: FIFO, trackers, address generator, scatter, bank
-       pipelines, frame control, readout, sharpness and the sample slot
-       register. ``adc_clk`` stops low during the 16 cycles.
+     - The ``clk`` datapath: FIFO, sample register, trackers, address
+       generator, scatter, bank pipelines, frame control, readout, and
+       sharpness with the dither history.
      - The register file (except the four values named under Registers), the
-       SPI target and handshake, and the ``pix_clk`` divider.
+       SPI target and handshake, ``slot_phase`` with ``adc_clk``, and the
+       ``pix_clk`` divider.
      - 16 ``clk`` cycles, timed by the chip
-     - The start-up clear runs for 2048 cycles. ``clear_busy`` falls **[TBD]**
-       ``clk`` cycles after the write is committed at edge 40.
+     - Start-up clear, then capture, as in the second table below.
    * - capture disabled (``CONTROL.capture_enable`` = 0)
      - The FIFO on both sides. Its entries are dropped.
-     - Everything else. The trackers, the address pipeline and the frame
-       counter pause, since they advance per sample.
-     - 4 ``clk`` cycles, stretched by the chip
+     - Everything else, the sample register included. The trackers, the
+       address pipeline and the frame counter pause, since they advance per
+       sample.
+     - stretched by the chip, as given under ADC port
      - The FIFO restarts as given under ADC port.
    * - ``spi_cs_n`` high
      - The SPI bit counter and shift register, asynchronously. ``spi_miso``
@@ -516,8 +520,52 @@ part and the longest clearing time applies.
      - 100 ns between frames
      - Released by ``spi_cs_n`` falling, with no synchronizer.
 
-The soft reset starts **[TBD]** ``clk`` cycles after its write is committed. A
-second soft reset written while one or its start-up clear is running restarts
+After ``rst_n`` rises, with edge 1 the first ``clk`` edge after the rise, the
+chip goes through these steps. Each comes one edge later when the reset
+synchronizer resolves late.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - ``clk`` edge
+     - Event
+   * - 2
+     - The reset synchronizer releases the register file, ``slot_phase``,
+       ``adc_clk`` and ``pix_clk``.
+   * - 3
+     - The datapath leaves reset and requests the start-up clear.
+   * - 5 to 2052
+     - Frame control writes words 0 to 2047 of all eight frame-buffer macros.
+   * - 2052
+     - ``STATUS.clear_busy`` falls.
+   * - 2053
+     - The FIFO read side is released if ``CONTROL.capture_enable`` is 1. The
+       write side follows two ``adc_dco`` edges later.
+
+A soft reset follows the same steps from the ``clk`` edge W at which the
+register file takes the ``CONTROL`` write:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - ``clk`` edge
+     - Event
+   * - W + 1
+     - The datapath and the FIFO enter reset, and ``STATUS.clear_busy``
+       rises.
+   * - W + 17
+     - The datapath leaves reset after 16 cycles and requests the start-up
+       clear.
+   * - W + 19 to W + 2066
+     - Frame control writes words 0 to 2047 of all eight frame-buffer macros.
+   * - W + 2066
+     - ``STATUS.clear_busy`` falls.
+   * - W + 2067
+     - The FIFO read side is released if ``CONTROL.capture_enable`` is 1.
+
+A second soft reset written while one or its start-up clear is running restarts
 the 16 cycles and the clear. The overrun restart resets the FIFO like capture
 disabled. In ``test_mode`` only ``rst_n`` acts. Soft reset, capture disable and
 ``spi_cs_n`` are gated off, and the reset synchronizers are bypassed.
@@ -535,8 +583,10 @@ No port accepts a transfer while the logic behind it is in reset:
      - Samples are dropped while the FIFO reset is active.
      - As given under ADC port.
    * - SPI
-     - The host keeps ``spi_cs_n`` high while ``rst_n`` is low, and frames are
-       ignored. A soft reset does not touch the port.
+     - The host keeps ``spi_cs_n`` high and ``spi_sck`` low while ``rst_n`` is
+       low and as it rises, because the handshake toggles and holding
+       registers take the pad ``rst_n`` without a synchronizer. A soft reset
+       does not touch the port.
      - ``spi_cs_n`` may fall as soon as ``rst_n`` has risen. A write committed
        in that frame takes effect.
    * - pixel bus
@@ -558,7 +608,7 @@ Requests that meet
 
    * - Requests
      - Outcome
-   * - A deposit at R4 and the forwarding register of its bank
+   * - A deposit at R3 and the forwarding register of its bank
      - When valid, buffer, word and half match the previous deposit of the
        bank, the forwarded value is the old value and both deposits count.
        When bubbles put the two deposits further apart, the forwarding
@@ -573,12 +623,15 @@ Requests that meet
    * - A deposit to a saturated pixel
      - The deposit is dropped, and a later deposit sees the unchanged pixel.
    * - A drain read and its clearing write
-     - The read returns the frame's value and the clearing write follows it in
-       a later cycle. No deposit can reach that macro until the buffer fills
-       again, after the drain has ended.
+     - The read returns the frame's value, and the clearing write follows it
+       two cycles later on the same word. No deposit can reach that macro
+       until the buffer fills again, after the drain has ended.
+   * - A deposit write and a clearing write in the same cycle
+     - They go to the two different macros of a bank, each with its own write
+       data and mask, so both act.
    * - The buffer swap with deposits in flight
      - Each deposit carries its buffer bit and is written to that buffer's macro.
-       The last deposits of the old frame are written by E\ :sub:`n` + 5 of its
+       The last deposits of the old frame are written by E\ :sub:`n` + 4 of its
        last sample, and the drain starts at frame done, E\ :sub:`n` + 8. The
        forwarding compare includes the buffer bit, so the new frame's first
        deposit to the same pixel reads the cleared word of its buffer.
@@ -586,7 +639,8 @@ Requests that meet
      - They cannot meet. The filling and draining macros are distinct, and the
        drain of a buffer ends before it fills again.
    * - Line buffer read and write
-     - They fall on different ``clk`` parities at addresses that differ in bit 7.
+     - They fall in different cycles (*nefyn-lsr plan*, section Sharpness and
+       dither).
    * - SPI write to a W1C bit and its hardware set in the same cycle
      - The set wins and the bit stays 1, so no event is lost.
    * - SPI write to ``X_OFFSET`` or ``Y_OFFSET`` and the dither update in the

@@ -58,7 +58,8 @@ free-running flop ``slot_phase`` toggles in each ``clk`` cycle and drives
    * - ``scatter``
      - ``u_scatter``
      - Forms the four bilinear weights, bank words and halves from the waiting
-       coordinate, and the four weighted values once the sample arrives.
+       coordinate, issues the bank reads from A4, and registers the four
+       deposit buses once the sample arrives.
    * - ``bank_accumulator``
      - ``u_bank0`` to ``u_bank3``
      - Read-modify-write of one pixel per sample in the filling buffer, with
@@ -106,15 +107,16 @@ The tracker phase register runs four samples ahead. After E\ :sub:`m` it holds
 phi[m+4], and the address stages A1, A2, A3 and A4 hold the results for samples
 m+3, m+2, m+1 and m. A4 holds the weights, bank words and halves of sample m,
 and the cosine reference that the tracker mixes with it. At E\ :sub:`m` the
-sample register R0 and A4 therefore both take sample m, and only the weighted
-value has to wait for the sample.
+sample register R0 and A4 therefore both take sample m. The bank read of
+sample m is issued from A4 at the next edge, and only the weighted value has
+to wait for the sample.
 
 Latency
 -------
 
 Latency is counted in ``clk`` edges after the ``adc_dco`` edge that writes the
 sample into the FIFO. The first edge falls up to one period after the
-``adc_dco`` edge, so n edges take less than n periods.
+``adc_dco`` edge, so a count of k edges is k - 1 cycles and a fraction.
 
 .. list-table::
    :header-rows: 1
@@ -127,35 +129,40 @@ sample into the FIFO. The first edge falls up to one period after the
      - synchronizer
      - The Gray write pointer passes two synchronizer stages.
    * - 3 or 4 (E\ :sub:`n`)
-     - R0
+     - R0, A4
      - The first sample slot in which the entry is visible loads it, one or
        two edges after the entry becomes visible, depending on the
-       ``adc_dco`` phase.
+       ``adc_dco`` phase. A4 takes the bank words, halves and valid bit of
+       sample n at the same edge.
    * - E\ :sub:`n` + 1
      - R1
-     - Weighted value ``v = pd * w`` for each bank. Deposit bus registers.
+     - The filling macro of each bank latches the read address, which comes
+       straight from A4, with the buffer bit from the filling-buffer register
+       of frame control. The scatter unit registers the deposit bus (valid,
+       buffer, word, half, 19-bit value ``v = pd * w``, 7-bit weight).
    * - E\ :sub:`n` + 2
      - R2
-     - SRAM read of the filling macro. The address crosses the deposit bus in
-       this cycle.
+     - The read data are captured in the capture register of the macro read,
+       placed at the macro outputs. The deposit bus is registered again in
+       the bank station beside the bank.
    * - E\ :sub:`n` + 3
      - R3
-     - Read data captured beside the macro.
+     - Saturating add into the result register, which is also the forwarding
+       register.
    * - E\ :sub:`n` + 4
      - R4
-     - Saturating add, with forwarding from the previous deposit.
-   * - E\ :sub:`n` + 5
-     - R5
      - SRAM write.
 
-A sample's last deposit is written 8 or 9 edges after its capture. One entry
-can stand in the FIFO, either after a synchronizer resolves late in silicon or
-when ``adc_dco`` jitter moves one write across a ``clk`` edge, and each later
-sample then loads one slot later than it would alone. R0 is then loaded at the
-4th or 5th edge, and the write falls at the 10th edge at most. The limit is 11
-cycles. A second standing entry can only come from a faulty ``adc_dco`` (an
-extra edge, or more than one ``clk`` period of jitter). It is an overrun and is
-handled as given in *nefyn-lsr interface*, section ADC port.
+The FIFO takes up to 4 edges and the bank pipeline 4 more, so a sample's last
+deposit is written at most 8 edges after its capture at a steady ``adc_dco``
+phase. One late visibility, from ``adc_dco`` jitter across a ``clk`` edge or a
+synchronizer that resolves late in silicon, leaves one entry standing in the
+FIFO for good. Each later sample then loads one slot (2 edges) later, and the
+write falls at the 10th edge at most, or the 11th when a synchronizer also
+resolves late. The limit is 11 cycles. A second standing entry can only come
+from a faulty ``adc_dco`` (an extra edge, or more than one ``clk`` period of
+jitter). It is an overrun and is handled as given in *nefyn-lsr interface*,
+section ADC port. ``make latency`` measures these counts.
 
 
 Sample arithmetic
@@ -183,6 +190,8 @@ integer from 32 to 128. Its table is::
 
     T[i] = round(32767 * sin(pi/2 * i / N))      i = 0 .. N,  T[N] = 32767
 
+Each entry is the exact value rounded half up. Where 3i = N the exact value is
+16383.5 and the entry is 16384, which a double-precision evaluation can miss.
 The RTL computes T with an integer-only constant function. It must equal the
 formula for all N from 32 to 128, which the reference model checks. For a
 32-bit phase p::
@@ -216,7 +225,9 @@ edges. At E\ :sub:`m`, with all right-hand values taken before the edge::
     PHASE <= PHASE + inc + CORR                              32-bit wrap
 
 Here ``s(R0)`` is the position value of sample m-1 in R0, and ``REF`` is the
-cosine reference that A4 holds for sample m-1, or 0 when A4 is not valid.
+cosine reference that A4 holds for sample m-1, or 0 when A4 is not valid. R0 is
+cleared by the datapath reset only, so a FIFO reset (capture disable or an
+overrun restart) leaves the previous sample that the tracker mixes next.
 ``CORR`` is the new ``INTEG`` plus the proportional term. The same registers
 give this recurrence over samples, with the same widths, which the reference
 model implements::
@@ -300,7 +311,7 @@ still reads and writes its pixel.
 Bank accumulator
 ----------------
 
-A deposit reads the word at R2, captures it at R3, adds at R4 and writes at R5.
+A deposit reads the word at R1, captures it at R2, adds at R3 and writes at R4.
 The data written is the new 32-bit half on both halves of the word, and the
 bit mask selects the deposit's half only. With ``old`` the pixel's half before
 the deposit::
@@ -313,27 +324,30 @@ the deposit::
 Dropping the whole deposit keeps the quotient equal to the mean of the deposits
 that the pixel took.
 
-Deposits to one bank are at least two cycles apart, so deposit n+1 reads at R2
-before deposit n writes at R5. One forwarding register per bank holds valid,
-buffer, word, half and new value of the previous deposit. When the deposit at
-R4 matches it in valid, buffer, word and half, the forwarded value replaces the
-captured read data as ``old``. The buffer bit is part of the compare because the
-last deposit of a frame and the first of the next often hit the same pixel.
+Deposits to one bank are at least two cycles apart, so deposit n+1 can read at
+its R1 before deposit n writes at its R4. The result register holds valid,
+buffer, word, half and new value of the bank's previous deposit and serves as
+the forwarding register. When the deposit at R3 matches it in valid, buffer,
+word and half, its value replaces the captured read data as ``old``. The buffer
+bit is part of the compare because the last deposit of a frame and the first
+of the next often hit the same pixel.
 
 Frame control
 -------------
 
 ``FRAME_LENGTH`` sets the frame length in samples. The effective length is
-``Leff = max(FRAME_LENGTH, 17408)`` and is latched at the event edge of each
-frame's first sample. Frames are numbered f = 0, 1, 2 from the datapath reset,
-and frame 0 starts with sample 4. When a frame has taken ``Leff`` samples
+``Leff = max(FRAME_LENGTH, 17408)``. Frames are numbered f = 0, 1, 2 from the
+datapath reset. Frame 0 starts with the first valid sample (sample 4), and its
+effective length is latched then. When a frame has taken ``Leff`` samples
 (compared with >=), the next sample is the first of the next frame and goes to
 the other buffer. Its event edge is the swap edge. At the swap edge the buffer
-bit flips for that sample, the dither phase advances and the dither update is
-applied. The buffer bit travels with each deposit.
+bit flips for that sample, the new frame's effective length is latched, the
+dither phase advances and the dither update is applied. The buffer bit travels
+with each deposit.
 
-Frame done falls 8 ``clk`` cycles after the event edge of a frame's last sample,
-three cycles after its last deposit is written. It sets ``STATUS.frame_done``, latches
+Frame done comes at the 8th ``clk`` edge after the event edge E of a frame's
+last sample, whose deposits are all written at E + 4. It sets
+``STATUS.frame_done``, latches the frame's sample count into
 ``FRAME_SAMPLES``, increments ``FRAME_COUNT`` and starts the readout of the
 finished buffer. Frame 0 fills buffer 0.
 
@@ -342,8 +356,10 @@ full mask to words 0 to 2047 of all eight frame-buffer macros, one word per
 cycle in each macro, in 2048 cycles. ``STATUS.clear_busy`` is 1 meanwhile and
 the FIFO stays in reset until the clear ends.
 
-The minimum length of 17408 samples takes at least 34816 cycles, which keeps
-the readout of one frame (33792 cycles and its pipeline) within the next frame.
+The minimum length of 17408 samples takes at least 34816 cycles. The readout
+of a frame ends when ``ENERGY`` latches, at most 8 + 33,809 = 33,817 cycles
+after the event edge of the frame's last sample (*nefyn-lsr interface*,
+section Registers), which keeps it within the next frame.
 
 Readout and pixels
 ------------------
@@ -357,15 +373,22 @@ pixel value is::
     weight == 0:  pixel = 0, and the pixel is marked invalid
     otherwise:    pixel = min(1023, floor(sum / (4 * weight)))
 
-The divider is a pipelined restoring divider that delivers one pixel every two
-cycles.
+The readout requests both words of a four-pixel group together, with one-cycle
+read pulses on a word address shared by the two banks of the line. The clearing
+write follows two cycles after the read on the same, held address. The drain
+data are taken at the third edge after the read request (macro, bank capture
+register, readout register). The divider is a pipelined restoring divider of
+six stages, each doing two subtract steps, and takes one pixel every two
+cycles. A start that comes while a frame is pending or draining is ignored,
+which the minimum frame length keeps from happening in operation.
 
 Sharpness and dither
 --------------------
 
 The line buffer word is ``{5'b0, valid, pixel[9:0]}``. The current line is
-written at address {y[0], x} and the previous line is read at {~y[0], x}. The
-energy of a frame is::
+written at address {y[0], x} and the previous line is read at {~y[0], x}.
+Pixels reach the sharpness unit at least two cycles apart, so the line buffer
+is read in one cycle and written in the next. The energy of a frame is::
 
     E = sum over x = 1..127, y = 0..127 of (p(x,y) - p(x-1,y))^2
       + sum over x = 0..127, y = 1..127 of (p(x,y) - p(x,y-1))^2
@@ -376,7 +399,8 @@ of the frame's readout, when ``ENERGY_LOW`` and ``ENERGY_HIGH`` latch it.
 
 The dither phase of frame f is d(f) = f mod 4, with 0 for X+, 1 for X-, 2 for
 Y+ and 3 for Y-. With ``DITHER.amplitude`` = A and ``CONTROL.dither_enable``
-set, the applied offsets for frame f are (16-bit wrap)::
+set, the applied offsets for frame f are formed combinationally (16-bit
+wrap)::
 
     ox = X_OFFSET + (d == 0 ? A : d == 1 ? -A : 0)
     oy = Y_OFFSET + (d == 2 ? A : d == 3 ? -A : 0)
@@ -392,10 +416,12 @@ updates one offset by ``S = DITHER.step``:
   E(f-2) at Y-.
 
 Both energies come from completed readouts, because the readout of frame f-2
-ends within frame f-1. A sample reads the offsets at the event edge three
-samples before its own, so the offsets of a new frame apply from its sample
-index 4. Samples 0 to 3 of a
-frame still use the previous frame's offsets.
+ends within frame f-1. A sample reads the offsets as its phase enters A1, at
+the event edge three samples before its own. The offsets of a new frame
+therefore apply from its sample index 4, and samples 0 to 3 of a frame still
+use the previous frame's offsets. A host write to ``X_OFFSET`` or ``Y_OFFSET``
+applies from the next sample whose phase enters A1. The datapath reset clears
+``ENERGY`` and the dither history (phase, frame count and previous energy).
 
 
 Memories
@@ -441,8 +467,10 @@ Each macro has one port. In each bank the macro of the filling buffer serves
 the deposits, which read on one ``clk`` parity and write three cycles later on
 the other, so its port is not asked twice in one cycle. The macro of the
 draining buffer serves the readout's drain reads and clearing writes, and the
-start-up clear writes both. ``A_DLY`` is tied to 1 and the BIST inputs are tied
-off (``A_BIST_EN`` = 0).
+start-up clear writes both. Each macro has its own write data and mask,
+because a deposit write to the filling macro and a clearing write to the
+draining macro can fall in one cycle. ``A_DLY`` is tied to 1 and the BIST
+inputs are tied off (``A_BIST_EN`` = 0).
 
 
 Clocks and modes
@@ -519,16 +547,19 @@ Resets
 
 ``rst_n`` resets everything asynchronously and is released through
 ``reset_sync`` in the ``clk`` and the ``adc_dco`` domain. A soft reset resets
-the ``clk`` datapath but not the register file, the SPI logic or the pixel clock
-divider, so you can go on using the SPI port. The ADC FIFO has one reset,
+the ``clk`` datapath but not the register file, the SPI logic, ``slot_phase``
+with ``adc_clk``, or the pixel clock divider, so you can go on using the SPI
+port and the ADC keeps its clock. The ADC FIFO has one reset,
 ``fifo_reset``, formed in ``clk`` from the synchronized ``rst_n``, soft reset,
 the start-up clear, capture disabled and the overrun restart. It is asserted
 asynchronously on both sides, released on the read side first and on the write
 side through an ``adc_dco`` synchronizer, so both pointers restart
 together. The SPI bit counter and shift register are held in reset while
 ``spi_cs_n`` is high or the core is in ``rst_n`` reset. The handshake toggles
-and holding registers are reset by ``rst_n`` alone, which is why the host keeps
-``spi_cs_n`` high while ``rst_n`` is low.
+and holding registers are reset by the pad ``rst_n`` alone, without a
+synchronizer. This is safe because ``spi_sck`` is idle while ``spi_cs_n`` is
+high, so the host keeps ``spi_cs_n`` high and ``spi_sck`` low while ``rst_n``
+is low and as it rises.
 
 What each reset does alone, its minimum length and the clearing time after it
 are given in *nefyn-lsr interface*, section Resets.
@@ -613,7 +644,8 @@ The horizontal line gives the east strip::
      - FIFO (southwest), trackers, address generator, scatter, SPI (northwest)
    * - bank channels
      - 175 high
-     - each bank's pipeline, read-capture and drain-capture registers
+     - each bank's station, capture registers (one per macro) and result
+       register
    * - gap between bank rows, gap between columns
      - 40
      - buses and clock trunk
@@ -657,11 +689,13 @@ allows.
 
 Metal1 to Metal4 are blocked over the macros. The deposit buses (4 x 40 bits:
 valid, buffer, 11-bit word, half, 19-bit value, 7-bit weight) run from the
-scatter registers east along the bank channels on Metal3 and Metal5, single
-cycle with repeaters. The readout buses (4 x 64 bits) run from each bank's
-drain-capture register east along the same channels to the readout and are
-registered at both ends. Banks 1 and 3 are the farthest for deposits, and
-banks 0 and 2 for readout. The bus plan records each bus's layers, repeaters,
+scatter registers east along the bank channels on Metal3 and Metal5 to the
+bank stations, single cycle with repeaters. Each bank also takes an early read
+bus from A4 (its 11-bit word, with the shared valid and buffer bits), which
+reaches the macro address pins in the cycle after the event edge. The readout
+buses (4 x 64 bits) run from each bank's capture registers east along the same
+channels to the readout and are registered at both ends. Banks 1 and 3 are the
+farthest for deposits, and banks 0 and 2 for readout. The bus plan records each bus's layers, repeaters,
 stations and worst stage slack from flat extracted timing.
 
 Pads
@@ -745,7 +779,7 @@ first ``VDD`` pad on the north side, the ring runs about 5 mm.
 
 The static drop budget is 3% of 1.2 V (36 mV) on ``VDD`` and on ``VSS``. The
 chip is one level, so the whole budget belongs to it. A first estimate at an
-assumed 100 mW (83 mA per rail), well above what 31,000 cells and four active
+assumed 100 mW (83 mA per rail), well above what 30,000 cells and four active
 macros are expected to draw, is:
 
 .. list-table::
@@ -787,8 +821,8 @@ Budgets
      - 1.0 to 1.16 ns at the slow corner (1.38 ns on ``A_ADDR``) and 0.43 to
        0.64 ns at the fast corner. With the macro clocked 0.4 ns early, about
        one ``sg13g2_dlygate4sd3_1`` per pin on about 1,100 pins. One 32-bit
-       value is written to both halves under the bit mask, which halves the
-       distinct data nets.
+       value is written to both halves of a macro under the bit mask, which
+       halves its distinct data nets.
    * - placed timing
      - within 5% of the period (-0.59 ns) at the slow corner after placement,
        with scan flops, clock gates, OCV and uncertainty, before the first full
@@ -804,9 +838,47 @@ Budgets
        window absorbs.
    * - cells
      - 31,000 planned at first synthesis, with ``SINE_ENTRIES`` set to come
-       nearest to it. Hold and tree repair add 1,000 to 3,000 cells later.
+       nearest to it. The first flow synthesis of the complete RTL
+       (``SINE_ENTRIES`` = 64, hierarchical, before scan) measured 30,318
+       cells, of which 3,185 are flip-flops, and 402,603 um\ :sup:`2`. Hold
+       and tree repair add 1,000 to 3,000 cells later.
    * - IR drop
      - 3% per rail (36 mV), all of it for this one level
+
+The first synthesis splits its cells over the units as follows. Its run record
+holds the reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Cells
+   * - ``u_address``
+     - 6,039
+   * - ``u_tracker_x``, ``u_tracker_y``
+     - 4,595 each
+   * - ``u_sharpness``
+     - 3,115
+   * - ``u_scatter``
+     - 2,269
+   * - ``u_readout``
+     - 1,674
+   * - ``u_regs``
+     - 1,397
+   * - ``u_bank0``
+     - 1,168
+   * - ``u_bank1`` to ``u_bank3``
+     - 1,151 each
+   * - ``u_frame``
+     - 806
+   * - ``u_capture``
+     - 759
+   * - ``u_spi``
+     - 387
+   * - ``u_reset``
+     - 59
+   * - ``u_dco_mux``, ``u_sck_mux``
+     - 1 each
 
 The SRAM figures come from the kit's slow-corner and fast-corner Liberty views.
 The floorplan, the cell area and the IR-drop estimate are trial estimates until
@@ -874,7 +946,7 @@ The project's scripts cover what the sign-off command does not measure.
      - Capture-to-write latency over a sweep of ``adc_dco`` phases, with one
        standing entry and with a synchronizer delayed by one cycle. It may look
        inside the design, fails above the limit of section Latency, and reports
-       the worst edge count, which is expected to be 10.
+       the worst edge count, which is expected to be 11.
    * - Murphi models (``make model``)
      - The bank pipeline cycle by cycle (read, capture, add, write,
        forwarding, drain and clear) with the buffer swap, and the messages
