@@ -1,0 +1,7 @@
+# Global routing layers
+
+# Leave room on the lower layers, where cell pins crowd Metal2 and Metal3
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_routing_layers -signal Metal2-Metal5
