@@ -18,7 +18,8 @@ help:
 	@echo "make synth | floorplan | place   flow stages under build/flow"
 	@echo "make early     signoff --early on the placed database"
 	@echo "make check-floorplan   floorplan and scan rules on the placed design"
-	@echo "make latency   capture-to-write latency simulation"
+	@echo "make latency   capture-to-write latency simulation (latency-fault must fail)"
+	@echo "make model-fault MODEL=name FAULT=n   a broken model variant, which must fail"
 	@echo "make ci        everything that CI runs"
 
 # Run the function checks that need only the sources
@@ -29,4 +30,4 @@ bench:
 early: place
 	signoff run $(CONFIG) --early $(PLACED_ODB) --out $(BUILD)/signoff/early
 
-ci: bench place early check-floorplan
+ci: bench place early check-floorplan check-floorplan-bad

@@ -34,3 +34,25 @@ extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.li
 [[corner]]
 name = "fast_1p32V_m40C"
 extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# Board loads of the outputs that the specification leaves open, taken as the
+# pixel bus's 10 pF so that the pad drive is judged at the same load
+[[timing.port]]
+name = "adc_clk"
+modes = ["func", "shift"]
+load_ff = 10000
+[[timing.port]]
+name = "irq"
+modes = ["func", "shift"]
+load_ff = 10000
+[[timing.port]]
+name = "spi_miso"
+modes = ["func", "shift"]
+load_ff = 10000
+
+# Tester budgets in scan shift at 20 MHz, against clk
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [1.0, 10.0]
+output_ns = [0.0, 10.0]

@@ -48,7 +48,7 @@ if {![info exists flow_test_pins_free]} {
 
 # Board drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-set_load 10.0 [get_ports {pix_data[*] pix_fv pix_lv pix_clk}]
+set_load 10.0 [get_ports {pix_data[*] pix_fv pix_lv pix_clk adc_clk irq spi_miso}]
 
 source /opt/signoff/sdc.tcl
 

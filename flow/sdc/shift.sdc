@@ -18,7 +18,7 @@ set_case_analysis 1 [get_ports test_mode]
 
 # Board drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-set_load 10.0 [get_ports {pix_data[*] pix_fv pix_lv pix_clk}]
+set_load 10.0 [get_ports {pix_data[*] pix_fv pix_lv pix_clk adc_clk irq spi_miso}]
 
 source /opt/signoff/sdc.tcl
 
