@@ -1,9 +1,10 @@
 # Placement report
 
-# Load the placed design at the slow corner in one mode
+# Load the placed design in one mode at one corner
 set mode $::env(MODE)
+set corner $::env(CORNER)
 read_db $::env(ODB)
-foreach lib $::env(SLOW_LIB_FILES) {
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
 read_sdc $::env(FLOW_DIR)/sdc/$mode.sdc
@@ -55,7 +56,7 @@ set dbu [$block getDbUnitsPerMicron]
 # Report setup slack
 set wns [sta::worst_slack -max]
 set tns [sta::total_negative_slack -max]
-puts [format "report: mode %s, slow corner, WNS %.3f ns, TNS %.3f ns" $mode $wns $tns]
+puts [format "report: mode %s, %s corner, WNS %.3f ns, TNS %.3f ns" $mode $corner $wns $tns]
 report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay max -fields {slew cap fanout} -digits 3
 
@@ -163,7 +164,7 @@ if {$unconnected} {
 
 # Save a picture of the placement
 # At the die's scale single cells are not drawn, so the picture shows their density.
-if {$mode eq "func" && [info exists ::env(IMAGE)]} {
+if {$mode eq "func" && $corner eq "slow" && [info exists ::env(IMAGE)]} {
   save_image -width 640 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     -display_option {{Heat Maps/Placement Density} true} $::env(IMAGE)
   puts "report: picture $::env(IMAGE)"

@@ -62,17 +62,18 @@ place: floorplan
 
 # Timing and legality of the placed design in both modes, and its picture
 place-report:
-	@for mode in func shift; do \
-	  echo "flow: placement report, mode $$mode"; \
-	  MODE=$$mode ODB=$(abspath $(PLACED_ODB)) IMAGE=$(abspath $(FLOW_REPORTS))/placement.png \
-	    $(ORFS) run RUN_SCRIPT=$(abspath flow/place_report.tcl) RUN_LOG_NAME_STEM=3_6_report_$$mode > /dev/null; \
+	@for corner in slow typ fast; do for mode in func shift; do \
+	  echo "flow: placement report, mode $$mode, $$corner corner"; \
+	  MODE=$$mode CORNER=$$corner ODB=$(abspath $(PLACED_ODB)) IMAGE=$(abspath $(FLOW_REPORTS))/placement.png \
+	    $(ORFS) run RUN_SCRIPT=$(abspath flow/place_report.tcl) RUN_LOG_NAME_STEM=3_6_report_$${mode}_$$corner > /dev/null; \
 	  status=$$?; \
-	  log=$(FLOW_LOGS)/3_6_report_$$mode.log; \
-	  grep -E "^(report|fail):" $$log; \
+	  log=$(FLOW_LOGS)/3_6_report_$${mode}_$$corner.log; \
+	  grep -E "^(report|fail):" $$log | grep -v "^report: path" | grep -v "^report: forwarded"; \
+	  grep -E "^report: path" $$log | head -n 5; \
 	  unmatched=$$(grep -c "not found" $$log); \
 	  echo "report: constraints that match nothing: $$unmatched"; \
 	  if [ $$status -ne 0 ] || [ $$unmatched -ne 0 ]; then echo "flow: placement report failed, see $$log"; exit 1; fi; \
-	done
+	done; done
 
 # Floorplan and scan rules on the placed design
 check-floorplan: place

@@ -1,7 +1,7 @@
 // Reconstruction core
 
 module lsr_core #(
-    parameter int SINE_ENTRIES = 64
+    parameter int SINE_ENTRIES = 96
 ) (
     input  logic        clk,
     input  logic        rst_n,
