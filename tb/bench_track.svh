@@ -1,0 +1,501 @@
+// Stream hypotheses and the reference model
+
+  // host view of the register file
+  registers_t shadow;
+  bit [1:0] irq_enable_shadow;
+
+  // current datapath epoch, from one datapath reset to the next
+  int epoch;
+  bit tracking;
+  bit start_pending;
+  int epoch_min_edge;
+  registers_t epoch_registers;
+  int epoch_write_edge[$];
+  bit [6:0] epoch_write_address[$];
+  bit [31:0] epoch_write_data[$];
+  candidate candidates[$];
+  candidate retired[$];
+  int retired_epoch;
+
+  // frame done bookkeeping of the epoch
+  int frames_done;
+  int frame_irq_edge[$];
+  longint frame_irq_cycle[$];
+  int frame_samples_read[$];
+  int frames_checked;
+  int frames_checked_total;
+  int learned_latency;
+  int latency_low;
+  int latency_high;
+  int write_delay_edges;
+  longint soft_reset_cycle;
+  longint rst_n_cycle;
+  bit adapt_latency;
+  bit uncertain_write_pending;
+  bit [6:0] uncertain_address;
+  longint model_pushes;
+  int uncertain_low;
+  int uncertain_high;
+
+  initial begin
+    shadow = reset_registers();
+    irq_enable_shadow = '0;
+    epoch = 0;
+    tracking = 1'b0;
+    start_pending = 1'b0;
+    epoch_min_edge = 0;
+    epoch_registers = reset_registers();
+    retired_epoch = -1;
+    frames_done = 0;
+    frames_checked = 0;
+    frames_checked_total = 0;
+    learned_latency = -1;
+    latency_low = 2;
+    latency_high = 12;
+    write_delay_edges = 2;
+    soft_reset_cycle = -1000000;
+    rst_n_cycle = -1000000;
+    adapt_latency = 1'b1;
+    uncertain_write_pending = 1'b0;
+    uncertain_address = '0;
+    model_pushes = 0;
+    uncertain_low = -1;
+    uncertain_high = -1;
+  end
+
+  // Begin a new epoch. The frame being sent keeps the old hypotheses.
+  function automatic void datapath_reset(bit registers_too);
+    retired = candidates;
+    retired_epoch = epoch;
+    candidates.delete();
+    epoch = epoch + 1;
+    if (registers_too) begin
+      shadow = reset_registers();
+      irq_enable_shadow = '0;
+    end
+    epoch_registers = shadow;
+    epoch_write_edge.delete();
+    epoch_write_address.delete();
+    epoch_write_data.delete();
+    epoch_min_edge = edge_count;
+    start_pending = 1'b1;
+    tracking = 1'b1;
+    frames_done = 0;
+    frame_irq_edge.delete();
+    frame_irq_cycle.delete();
+    frame_samples_read.delete();
+    frames_checked = 0;
+  endfunction
+
+  // Stop checking frames until the next datapath reset
+  function automatic void lose_tracking(string reason);
+    $display("bench: frames unchecked until the next datapath reset (%s)", reason);
+    tracking = 1'b0;
+    candidates.delete();
+  endfunction
+
+  function automatic bit model_register(bit [6:0] address);
+    return address == ADDR_CONTROL || address == ADDR_FRAME_LENGTH || address == ADDR_X_INCREMENT ||
+           address == ADDR_Y_INCREMENT || address == ADDR_X_GAINS || address == ADDR_Y_GAINS ||
+           address == ADDR_X_OFFSET || address == ADDR_Y_OFFSET || address == ADDR_DITHER;
+  endfunction
+
+  // Note a host write at the edge where the datapath first sees it
+  function automatic void note_write(int edge_index, bit [6:0] address, bit [31:0] data);
+    if (start_pending) begin
+      epoch_write_edge.push_back(edge_index);
+      epoch_write_address.push_back(address);
+      epoch_write_data.push_back(data);
+    end else begin
+      foreach (candidates[i]) begin
+        candidates[i].add_write(edge_index, address, data);
+      end
+    end
+  endfunction
+
+  // Called at the commit edge (edge 40) of every SPI write
+  function automatic void host_write(bit [6:0] address, bit [31:0] data);
+    if (model_register(address)) begin
+      write_register(shadow, address, data);
+    end
+    if (address == ADDR_IRQ_ENABLE) begin
+      irq_enable_shadow = data[1:0];
+    end
+    if (model_register(address) && tracking) begin
+      if (uncertain_write_pending && address == uncertain_address && !start_pending) begin
+        if (uncertain_low < 0) begin
+          note_uncertain_write(edge_count - 1, edge_count + 6, address, data);
+        end else begin
+          note_uncertain_write(uncertain_low, uncertain_high, address, data);
+        end
+        uncertain_write_pending = 1'b0;
+      end else begin
+        note_write(edge_count + write_delay_edges, address, data);
+      end
+    end
+    if (address == ADDR_CONTROL && data[1]) begin
+      soft_reset_cycle = cycle;
+      $display("bench: soft reset committed at cycle %0d", cycle);
+      datapath_reset(1'b0);
+    end
+  endfunction
+
+  // A write whose first edge is only known within a window: one hypothesis per edge
+  function automatic void note_uncertain_write(int low, int high, bit [6:0] address, bit [31:0] data);
+    candidate forked[$];
+    if (start_pending || !tracking) begin
+      return;
+    end
+    foreach (candidates[i]) begin
+      void'(advance(candidates[i], (low < edge_count) ? low : edge_count, 1 << 30));
+      for (int edge_index = low; edge_index <= high; edge_index++) begin
+        candidate copy;
+        copy = candidates[i].clone($sformatf("%s, write 0x%02h at edge %0d", candidates[i].label, address, edge_index));
+        copy.add_write(edge_index, address, data);
+        forked.push_back(copy);
+      end
+    end
+    candidates = forked;
+  endfunction
+
+  function automatic lsr_model fresh_model(registers_t regs);
+    lsr_model model;
+    model = new(regs, sine_entries);
+    return model;
+  endfunction
+
+  // Push accepted edges below edge_limit until frame_target is complete or started
+  function automatic bit advance(candidate c, int edge_limit, int frame_target, bit to_start = 1'b0);
+    lsr_frame frame;
+    int edge_index;
+    forever begin
+      if (!to_start && c.frames.size() > frame_target) begin
+        return 1'b1;
+      end
+      if (to_start && c.model.frame >= frame_target) begin
+        return 1'b1;
+      end
+      if (c.next_edge >= edge_limit) begin
+        return 1'b0;
+      end
+      edge_index = c.next_edge;
+      c.next_edge = edge_index + 1;
+      if (c.dropped(edge_index)) begin
+        continue;
+      end
+      c.apply_writes(edge_index);
+      model_pushes++;
+      frame = c.model.push(stream_data[edge_index][35:24], stream_data[edge_index][23:12],
+                           stream_data[edge_index][11:0]);
+      if (frame != null) begin
+        frame.last_edge = edge_index;
+        c.frames.push_back(frame);
+      end
+    end
+  endfunction
+
+  function automatic int start_frame_length(int edge_limit);
+    registers_t regs;
+    regs = epoch_registers;
+    foreach (epoch_write_edge[i]) begin
+      if (epoch_write_edge[i] < edge_limit) begin
+        write_register(regs, epoch_write_address[i], epoch_write_data[i]);
+      end
+    end
+    return (int'(regs.frame_length) > MIN_FRAME_LENGTH) ? int'(regs.frame_length) : MIN_FRAME_LENGTH;
+  endfunction
+
+  // First frame done of an epoch: one hypothesis per latency in the window
+  function automatic void create_start_candidates(int irq_edge);
+    int length;
+    int first_edge;
+    registers_t regs;
+    candidate c;
+    length = start_frame_length(irq_edge - MIN_FRAME_LENGTH);
+    for (int latency = latency_low; latency <= latency_high; latency++) begin
+      first_edge = irq_edge - latency - (length + 4) + 1;
+      if (first_edge < epoch_min_edge) begin
+        continue;
+      end
+      regs = epoch_registers;
+      c = new(null, first_edge, $sformatf("first sample at edge %0d", first_edge));
+      foreach (epoch_write_edge[i]) begin
+        if (epoch_write_edge[i] <= first_edge) begin
+          write_register(regs, epoch_write_address[i], epoch_write_data[i]);
+        end else begin
+          c.add_write(epoch_write_edge[i], epoch_write_address[i], epoch_write_data[i]);
+        end
+      end
+      c.model = fresh_model(regs);
+      candidates.push_back(c);
+    end
+    start_pending = 1'b0;
+  endfunction
+
+  function automatic void remove_duplicates();
+    candidate kept[$];
+    string seen[$];
+    string key;
+    bit found;
+    foreach (candidates[i]) begin
+      key = candidates[i].signature();
+      found = 1'b0;
+      foreach (seen[j]) begin
+        if (seen[j] == key) begin
+          found = 1'b1;
+        end
+      end
+      if (!found) begin
+        seen.push_back(key);
+        kept.push_back(candidates[i]);
+      end
+    end
+    candidates = kept;
+  endfunction
+
+  function automatic bit latency_fits(int latency);
+    if (learned_latency >= 0) begin
+      return latency >= learned_latency - 1 && latency <= learned_latency + 1;
+    end
+    return latency >= latency_low && latency <= latency_high;
+  endfunction
+
+  // Frame done interrupt of frame f of the epoch, seen at irq_edge
+  function automatic void frame_done_event(int irq_edge, longint irq_cycle);
+    candidate kept[$];
+    int f;
+    int predicted;
+    int latency;
+    f = frames_done;
+    frames_done = f + 1;
+    frame_irq_edge.push_back(irq_edge);
+    frame_irq_cycle.push_back(irq_cycle);
+    if (!tracking) begin
+      $display("bench: frame %0d done at cycle %0d (unchecked)", f, irq_cycle);
+      return;
+    end
+    if (start_pending) begin
+      create_start_candidates(irq_edge);
+    end
+    foreach (candidates[i]) begin
+      if (candidates[i].frames.size() <= f) begin
+        predicted = (candidates[i].model.frame == f) ? candidates[i].predict_last_edge() : -1;
+        if (f > 0 && predicted >= 0 && !latency_fits(irq_edge - predicted)) begin
+          continue;
+        end
+        if (!advance(candidates[i], irq_edge, f)) begin
+          continue;
+        end
+      end
+      latency = irq_edge - candidates[i].frames[f].last_edge;
+      if (f > 0 && !latency_fits(latency)) begin
+        continue;
+      end
+      kept.push_back(candidates[i]);
+    end
+    if (kept.size() == 0) begin
+      fail($sformatf("frame %0d done at cycle %0d (adc_dco edge %0d) fits no stream hypothesis", f, irq_cycle,
+                     irq_edge));
+      return;
+    end
+    candidates = kept;
+    remove_duplicates();
+    $display("bench: frame %0d done at cycle %0d, %0d hypotheses (%0d model samples so far)", f, irq_cycle, candidates.size(), model_pushes);
+  endfunction
+
+  // Settle the latency once one hypothesis is left
+  function automatic void learn_latency(int f);
+    int latency;
+    if (candidates.size() == 1 && f < frame_irq_edge.size() && adapt_latency) begin
+      latency = frame_irq_edge[f] - candidates[0].frames[f].last_edge;
+      if (learned_latency != latency) begin
+        $display("bench: frame done interrupt %0d adc_dco edges after the last sample's edge", latency);
+      end
+      learned_latency = latency;
+    end
+  endfunction
+
+  // Capture disabled between two commits: one hypothesis per last and first edge
+  function automatic void capture_gap(int disable_edge, int enable_edge);
+    candidate forked[$];
+    int stop_low;
+    int stop_high;
+    int start_low;
+    int start_high;
+    if (!tracking) begin
+      return;
+    end
+    if (start_pending) begin
+      if (enable_edge > epoch_min_edge) begin
+        epoch_min_edge = enable_edge;
+      end
+      return;
+    end
+    stop_low = disable_edge - 4;
+    stop_high = disable_edge + 5;
+    start_low = enable_edge + 1;
+    start_high = enable_edge + 10;
+    fork_gap(stop_low, stop_high, start_low, start_high, "capture disabled");
+  endfunction
+
+  function automatic void fork_gap(int stop_low, int stop_high, int start_low, int start_high, string reason);
+    candidate forked[$];
+    // bring each hypothesis up to the gap first, so that the copies share that work
+    foreach (candidates[i]) begin
+      void'(advance(candidates[i], stop_low + 1, 1 << 30));
+    end
+    foreach (candidates[i]) begin
+      if (candidates[i].next_edge > stop_low + 1) begin
+        fail($sformatf("bench: %s too close to a frame end (hypothesis at edge %0d)", reason,
+                       candidates[i].next_edge));
+      end
+      for (int stop = stop_low; stop <= stop_high; stop++) begin
+        for (int start = start_low; start <= start_high; start++) begin
+          candidate copy;
+          if (start <= stop + 1) begin
+            continue;
+          end
+          copy = candidates[i].clone($sformatf("%s, %s after edge %0d until edge %0d", candidates[i].label, reason,
+                                               stop, start));
+          copy.gap_first.push_back(stop + 1);
+          copy.gap_last.push_back(start - 1);
+          forked.push_back(copy);
+        end
+      end
+    end
+    candidates = forked;
+    $display("bench: %s, %0d hypotheses (%0d model samples so far)", reason, candidates.size(), model_pushes);
+  endfunction
+
+  // Compare a frame from the pixel bus with every hypothesis
+  function automatic void check_pixel_frame(int index, ref bit [9:0] pixels[PIXELS], input int count, bit complete,
+                                            bit old_epoch);
+    candidate list[$];
+    candidate kept[$];
+    int best;
+    int best_mismatches;
+    int mismatches;
+    int first;
+    lsr_frame expected;
+    list = old_epoch ? retired : candidates;
+    best = -1;
+    best_mismatches = PIXELS + 1;
+    first = -1;
+    foreach (list[i]) begin
+      if (list[i].frames.size() <= index && !old_epoch) begin
+        void'(advance(list[i], edge_count, index));
+      end
+      if (list[i].frames.size() <= index) begin
+        continue;
+      end
+      expected = list[i].frames[index];
+      mismatches = 0;
+      for (int k = 0; k < count; k++) begin
+        if (pixels[k] != expected.pixels[k]) begin
+          mismatches++;
+        end
+      end
+      if (mismatches == 0) begin
+        kept.push_back(list[i]);
+      end
+      if (mismatches < best_mismatches) begin
+        best_mismatches = mismatches;
+        best = i;
+      end
+    end
+    if (kept.size() == 0) begin
+      if (best < 0) begin
+        fail($sformatf("pixel frame %0d arrived before its frame done (%0d hypotheses)", index, list.size()));
+        return;
+      end
+      expected = list[best].frames[index];
+      for (int k = 0; k < count; k++) begin
+        if (pixels[k] != expected.pixels[k]) begin
+          fail($sformatf("frame %0d pixel (x %0d, y %0d) is %0d, model %0d (%0d of %0d pixels differ; closest hypothesis: %s)",
+                         index, k % SIDE, k / SIDE, pixels[k], expected.pixels[k], best_mismatches, count,
+                         list[best].label));
+          return;
+        end
+      end
+    end
+    if (old_epoch) begin
+      retired = kept;
+      $display("bench: frame %0d cut by a reset after %0d pixels, all equal to the model", index, count);
+      return;
+    end
+    candidates = kept;
+    if (complete) begin
+      frames_checked++;
+      frames_checked_total++;
+      learn_latency(index);
+      $display("bench: frame %0d equal to the model (%0d valid pixels, energy %0d, %0d hypotheses)", index,
+               count_valid(candidates[0].frames[index]), candidates[0].frames[index].energy, candidates.size());
+    end else begin
+      $display("bench: frame %0d cut after %0d pixels, all equal to the model", index, count);
+    end
+  endfunction
+
+  function automatic int count_valid(lsr_frame frame);
+    int total;
+    total = 0;
+    for (int k = 0; k < PIXELS; k++) begin
+      total += int'(frame.valid[k]);
+    end
+    return total;
+  endfunction
+
+  // Keep the hypotheses that give a register value, for reads the model predicts
+  typedef enum int {
+    EXPECT_ENERGY_LOW,
+    EXPECT_ENERGY_HIGH,
+    EXPECT_FRAME_SAMPLES,
+    EXPECT_X_OFFSET,
+    EXPECT_Y_OFFSET
+  } expectation_t;
+
+  function automatic void check_model_register(expectation_t kind, int f, bit [31:0] value, string name);
+    candidate kept[$];
+    bit [31:0] expected;
+    bit [31:0] first_expected;
+    bit any;
+    any = 1'b0;
+    foreach (candidates[i]) begin
+      case (kind)
+        EXPECT_ENERGY_LOW: begin
+          if (candidates[i].frames.size() <= f) continue;
+          expected = candidates[i].frames[f].energy[31:0];
+        end
+        EXPECT_ENERGY_HIGH: begin
+          if (candidates[i].frames.size() <= f) continue;
+          expected = {28'h0, candidates[i].frames[f].energy[35:32]};
+        end
+        EXPECT_FRAME_SAMPLES: begin
+          if (candidates[i].frames.size() <= f) continue;
+          expected = 32'(candidates[i].frames[f].samples);
+        end
+        EXPECT_X_OFFSET: begin
+          if (candidates[i].model.offset_at_start.size() <= f) continue;
+          expected = {16'h0, candidates[i].model.offset_at_start[f][0]};
+        end
+        default: begin
+          if (candidates[i].model.offset_at_start.size() <= f) continue;
+          expected = {16'h0, candidates[i].model.offset_at_start[f][1]};
+        end
+      endcase
+      if (!any) begin
+        first_expected = expected;
+      end
+      any = 1'b1;
+      if (expected == value) begin
+        kept.push_back(candidates[i]);
+      end
+    end
+    if (!any) begin
+      return;
+    end
+    if (kept.size() == 0) begin
+      fail($sformatf("%s reads 0x%08h, model 0x%08h (frame %0d)", name, value, first_expected, f));
+      return;
+    end
+    candidates = kept;
+  endfunction
