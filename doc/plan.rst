@@ -49,7 +49,8 @@ free-running flop ``slot_phase`` toggles in each ``clk`` cycle and drives
    * - ``sine_table``
      - four instances
      - Quarter-wave table of ``SINE_ENTRIES`` + 1 entries with linear
-       interpolation. ``SINE_ENTRIES`` is 64, and 32 to 128 are legal.
+       interpolation. ``SINE_ENTRIES`` is 64 by default, 32 to 128 are legal, and
+       ``lsr_core`` sets it to 96.
    * - ``address_generator``
      - ``u_address``
      - Adds each axis's applied offset to the phase, takes the sine and scales
@@ -186,7 +187,8 @@ Sine table
 ----------
 
 ``sine_table`` has the parameter ``SINE_ENTRIES`` = N, 64 by default, any
-integer from 32 to 128. Its table is::
+integer from 32 to 128. ``lsr_core`` sets N = 96, the value whose first
+synthesis came nearest the planned 31,000 cells. Its table is::
 
     T[i] = round(32767 * sin(pi/2 * i / N))      i = 0 .. N,  T[N] = 32767
 
@@ -838,15 +840,22 @@ Budgets
        window absorbs.
    * - cells
      - 31,000 planned at first synthesis, with ``SINE_ENTRIES`` set to come
-       nearest to it. The first flow synthesis of the complete RTL
-       (``SINE_ENTRIES`` = 64, hierarchical, before scan) measured 30,318
-       cells, of which 3,185 are flip-flops, and 402,603 um\ :sup:`2`. Hold
-       and tree repair add 1,000 to 3,000 cells later.
+       nearest to it. Flow synthesis of the complete RTL (hierarchical, before
+       scan, ABC's buffers counted apart) measured 30,501 cells at
+       ``SINE_ENTRIES`` = 64 and 31,061 cells at 96 (3,197 flip-flops,
+       409,187 um\ :sup:`2`), so 96 is used. Hold and tree repair add 1,000
+       to 3,000 cells later.
+   * - scan shift ports
+     - In mode ``shift`` the tester drives every input 1 to 10 ns after
+       ``clk`` and strobes every output 0 to 10 ns after it, at 20 MHz.
+   * - output loads
+     - 10 pF on the pixel bus, and the same on ``adc_clk``, ``irq`` and
+       ``spi_miso``, whose board loads the requirements leave open.
    * - IR drop
      - 3% per rail (36 mV), all of it for this one level
 
-The first synthesis splits its cells over the units as follows. Its run record
-holds the reports.
+At ``SINE_ENTRIES`` = 96 the cells split over the units as follows. Its run
+record holds the reports.
 
 .. list-table::
    :header-rows: 1
@@ -854,7 +863,7 @@ holds the reports.
    * - Instance
      - Cells
    * - ``u_address``
-     - 6,039
+     - 6,599
    * - ``u_tracker_x``, ``u_tracker_y``
      - 4,595 each
    * - ``u_sharpness``
@@ -862,13 +871,11 @@ holds the reports.
    * - ``u_scatter``
      - 2,269
    * - ``u_readout``
-     - 1,674
+     - 1,670
    * - ``u_regs``
      - 1,397
-   * - ``u_bank0``
-     - 1,168
-   * - ``u_bank1`` to ``u_bank3``
-     - 1,151 each
+   * - ``u_bank0`` to ``u_bank3``
+     - 1,202 each
    * - ``u_frame``
      - 806
    * - ``u_capture``
@@ -880,7 +887,7 @@ holds the reports.
    * - ``u_dco_mux``, ``u_sck_mux``
      - 1 each
 
-The SRAM figures come from the kit's slow-corner and fast-corner Liberty views.
+The total is 31,061. The SRAM figures come from the kit's slow-corner and fast-corner Liberty views.
 The floorplan, the cell area and the IR-drop estimate are trial estimates until
 RTL freeze and the first routed run.
 
