@@ -7,46 +7,106 @@ the host. It clocks the ADC, takes its samples, and sends reconstructed
 128 x 128 frames to the host on a parallel pixel bus. The host sets it up and
 reads its status over SPI. The chip comes in an 80-pin QFP whose pinout is kept
 from the previous part. Ports, registers and port timing are specified in
-*nefyn-lsr interface*, and the pad order on each side in *nefyn-lsr plan*,
-section Pads. The hand-off pad list and bond diagram give the pin of each bit.
+*nefyn-lsr interface*.
 
 
 Pads
 ====
 
-.. list-table::
-   :header-rows: 1
-   :widths: 10 45 15 15 15
+The table below is the pad list of the hand-off and gives the bond order. There
+are 20 pads on each side. Positions count from the south corner on the west and
+east sides and from the west corner on the north and south sides. The pads are
+spread evenly along each side with I/O fillers in every gap, at a 149 um pitch
+on the trial die. Supply pads are numbered as in their instance names
+(``VDD`` 0 is ``u_pad_vdd_0``).
 
-   * - Side
-     - Signals
-     - Signal pads
-     - Supply pads
-     - Total
-   * - West
-     - ``clk``, ``adc_dco``, ``adc_clk``, 15 ADC data
-     - 18
-     - ``IOVDD``, ``IOVSS``
-     - 20
-   * - South
-     - ``rst_n``, 17 ADC data
-     - 18
-     - ``VDD``, ``VSS``
-     - 20
-   * - North
-     - 4 ADC data, SPI (4), ``irq``, ``scan_en``, ``test_mode``
-     - 11
-     - 3 ``VDD``, 3 ``VSS``, 1 ``IOVDD``, 2 ``IOVSS``
-     - 20
-   * - East
-     - ``pix_data[9:0]``, ``pix_fv``, ``pix_lv``, ``pix_clk``
-     - 13
-     - 2 ``VDD``, 2 ``VSS``, 2 ``IOVDD``, 1 ``IOVSS``
-     - 20
+=====  ========  ===============  =======================
+Side   Position  Pad              Cell
+=====  ========  ===============  =======================
+West   1         ``clk``          ``sg13g2_IOPadIn``
+West   2         ``adc_dco``      ``sg13g2_IOPadIn``
+West   3         ``adc_clk``      ``sg13g2_IOPadOut16mA``
+West   4         ``IOVDD`` 0      ``sg13g2_IOPadIOVdd``
+West   5         ``IOVSS`` 0      ``sg13g2_IOPadIOVss``
+West   6         ``adc_pd[0]``    ``sg13g2_IOPadIn``
+West   7         ``adc_pd[1]``    ``sg13g2_IOPadIn``
+West   8         ``adc_pd[2]``    ``sg13g2_IOPadIn``
+West   9         ``adc_pd[3]``    ``sg13g2_IOPadIn``
+West   10        ``adc_pd[4]``    ``sg13g2_IOPadIn``
+West   11        ``adc_pd[5]``    ``sg13g2_IOPadIn``
+West   12        ``adc_pd[6]``    ``sg13g2_IOPadIn``
+West   13        ``adc_pd[7]``    ``sg13g2_IOPadIn``
+West   14        ``adc_pd[8]``    ``sg13g2_IOPadIn``
+West   15        ``adc_pd[9]``    ``sg13g2_IOPadIn``
+West   16        ``adc_pd[10]``   ``sg13g2_IOPadIn``
+West   17        ``adc_pd[11]``   ``sg13g2_IOPadIn``
+West   18        ``adc_px[0]``    ``sg13g2_IOPadIn``
+West   19        ``adc_px[1]``    ``sg13g2_IOPadIn``
+West   20        ``adc_px[2]``    ``sg13g2_IOPadIn``
+South  1         ``rst_n``        ``sg13g2_IOPadIn``
+South  2         ``VDD`` 0        ``sg13g2_IOPadVdd``
+South  3         ``VSS`` 0        ``sg13g2_IOPadVss``
+South  4         ``adc_px[3]``    ``sg13g2_IOPadIn``
+South  5         ``adc_px[4]``    ``sg13g2_IOPadIn``
+South  6         ``adc_px[5]``    ``sg13g2_IOPadIn``
+South  7         ``adc_px[6]``    ``sg13g2_IOPadIn``
+South  8         ``adc_px[7]``    ``sg13g2_IOPadIn``
+South  9         ``adc_px[8]``    ``sg13g2_IOPadIn``
+South  10        ``adc_px[9]``    ``sg13g2_IOPadIn``
+South  11        ``adc_px[10]``   ``sg13g2_IOPadIn``
+South  12        ``adc_px[11]``   ``sg13g2_IOPadIn``
+South  13        ``adc_py[0]``    ``sg13g2_IOPadIn``
+South  14        ``adc_py[1]``    ``sg13g2_IOPadIn``
+South  15        ``adc_py[2]``    ``sg13g2_IOPadIn``
+South  16        ``adc_py[3]``    ``sg13g2_IOPadIn``
+South  17        ``adc_py[4]``    ``sg13g2_IOPadIn``
+South  18        ``adc_py[5]``    ``sg13g2_IOPadIn``
+South  19        ``adc_py[6]``    ``sg13g2_IOPadIn``
+South  20        ``adc_py[7]``    ``sg13g2_IOPadIn``
+North  1         ``adc_py[8]``    ``sg13g2_IOPadIn``
+North  2         ``adc_py[9]``    ``sg13g2_IOPadIn``
+North  3         ``adc_py[10]``   ``sg13g2_IOPadIn``
+North  4         ``adc_py[11]``   ``sg13g2_IOPadIn``
+North  5         ``spi_sck``      ``sg13g2_IOPadIn``
+North  6         ``spi_cs_n``     ``sg13g2_IOPadIn``
+North  7         ``spi_mosi``     ``sg13g2_IOPadIn``
+North  8         ``spi_miso``     ``sg13g2_IOPadOut16mA``
+North  9         ``irq``          ``sg13g2_IOPadOut16mA``
+North  10        ``scan_en``      ``sg13g2_IOPadIn``
+North  11        ``test_mode``    ``sg13g2_IOPadIn``
+North  12        ``VDD`` 1        ``sg13g2_IOPadVdd``
+North  13        ``VSS`` 1        ``sg13g2_IOPadVss``
+North  14        ``IOVDD`` 1      ``sg13g2_IOPadIOVdd``
+North  15        ``VDD`` 2        ``sg13g2_IOPadVdd``
+North  16        ``VSS`` 2        ``sg13g2_IOPadVss``
+North  17        ``IOVSS`` 1      ``sg13g2_IOPadIOVss``
+North  18        ``VDD`` 3        ``sg13g2_IOPadVdd``
+North  19        ``VSS`` 3        ``sg13g2_IOPadVss``
+North  20        ``IOVSS`` 2      ``sg13g2_IOPadIOVss``
+East   1         ``IOVDD`` 2      ``sg13g2_IOPadIOVdd``
+East   2         ``pix_data[0]``  ``sg13g2_IOPadOut30mA``
+East   3         ``pix_data[1]``  ``sg13g2_IOPadOut30mA``
+East   4         ``VDD`` 4        ``sg13g2_IOPadVdd``
+East   5         ``pix_data[2]``  ``sg13g2_IOPadOut30mA``
+East   6         ``pix_data[3]``  ``sg13g2_IOPadOut30mA``
+East   7         ``VSS`` 4        ``sg13g2_IOPadVss``
+East   8         ``pix_data[4]``  ``sg13g2_IOPadOut30mA``
+East   9         ``pix_fv``       ``sg13g2_IOPadOut30mA``
+East   10        ``pix_clk``      ``sg13g2_IOPadOut30mA``
+East   11        ``pix_lv``       ``sg13g2_IOPadOut30mA``
+East   12        ``pix_data[5]``  ``sg13g2_IOPadOut30mA``
+East   13        ``IOVSS`` 3      ``sg13g2_IOPadIOVss``
+East   14        ``pix_data[6]``  ``sg13g2_IOPadOut30mA``
+East   15        ``pix_data[7]``  ``sg13g2_IOPadOut30mA``
+East   16        ``VDD`` 5        ``sg13g2_IOPadVdd``
+East   17        ``pix_data[8]``  ``sg13g2_IOPadOut30mA``
+East   18        ``pix_data[9]``  ``sg13g2_IOPadOut30mA``
+East   19        ``VSS`` 5        ``sg13g2_IOPadVss``
+East   20        ``IOVDD`` 3      ``sg13g2_IOPadIOVdd``
+=====  ========  ===============  =======================
 
 All signal pads are 3.3 V CMOS. The inputs have no pull resistors, so each
-input must be driven or tied on the board. ``adc_clk``, ``spi_miso`` and
-``irq`` use 16 mA pads, and the pixel bus uses 30 mA pads.
+input must be driven or tied on the board.
 
 
 Supplies
@@ -65,10 +125,10 @@ Supplies
      - 3.3 V pads
      - 4 / 4
 
-The west side has no core supply pad, and the core ring carries its current
-from the south and north pads. The static drop inside the chip is held to 3% of
-1.2 V on each rail, so the board's drop at the ``VDD`` and ``VSS`` pins
-comes on top of it.
+The west side has no core supply pad. The core ring, together with the supply
+rails of the pad cells, carries its current from the south and north pads. The
+static drop inside the chip is held to 3% of 1.2 V on each rail, so the
+board's drop at the ``VDD`` and ``VSS`` pins comes on top of it.
 
 
 Clock and reset
@@ -144,8 +204,8 @@ Trial estimates
 The pinout, the port timing and the register map are fixed. These figures are
 estimates, or still open, until RTL freeze or the first routed run:
 
-* the die size, about 3.70 mm square with a 2.978 mm core, which is fixed at
-  RTL freeze from the synthesized cell area,
+* the die size, 3,700 um square at the trial placement, and with it the pad
+  pitch, both fixed at RTL freeze from the synthesized cell area,
 * the cell count after scan, clock tree and hold repair, and the power, on
   which the IR-drop estimate rests,
 * the SRAM timing budgets, which rest on the kit's Liberty views of the

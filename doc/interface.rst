@@ -44,7 +44,7 @@ without their ``sg13g2_`` prefix.
      - in
      - 12
      - ``IOPadIn``
-     - W, S, N
+     - W
      - Photodetector sample, unsigned. In scan shift, bit i (0 to 3) is the
        scan-in of chain i.
    * - ``adc_px``, ``adc_py``

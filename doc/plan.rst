@@ -570,12 +570,21 @@ are given in *nefyn-lsr interface*, section Resets.
 Test
 ====
 
-All flip-flops are scanned, and the flow inserts the scan chains. There are
-four chains, balanced within 5%. Chain i (0 to 3) takes scan-in from the
-input net of the ``adc_pd[i]`` pad and ends at the output register that drives
-``pix_data[i]``, so no mux follows the chain end and the pixel bus keeps its
-timing. No chain ends on the first stage of a synchronizer. The RTL has no scan
-muxes, and ``scan_en`` and ``test_mode`` are ports of ``lsr_core``.
+All flip-flops are scanned. The flow swaps each flip-flop for its scan twin
+after synthesis and stitches four chains after global placement, balanced
+within 5%. Chain k (0 to 3) takes scan-in from the input net of the
+``adc_pd[k]`` pad and ends at the output register that drives ``pix_data[k]``,
+so no mux follows the chain end and the pixel bus keeps its timing. No chain
+ends on the first stage of a synchronizer. The RTL has no scan muxes, and
+``scan_en`` and ``test_mode`` are ports of ``lsr_core``.
+
+The chains are stitched by location. The core is cut into four bands of equal
+flip-flop count from south to north, one per chain, and each band is ordered in
+50 um columns from west to east, up one column and down the next. The
+falling-edge flip-flops of a band come first in its chain, because a
+rising-edge flip-flop that feeds a falling-edge one would pass a bit through
+both in one shift cycle. At the trial placement the chains hold 789, 789, 788
+and 788 flip-flops (3,154 in all).
 
 ``test_mode`` = 1 switches ``adc_dco`` and ``spi_sck`` to ``clk``, bypasses the
 reset synchronizers and blocks all resets but ``rst_n``. Soft reset, capture
@@ -597,49 +606,56 @@ With eight frame-buffer macros of 491,634 um\ :sup:`2` and the line buffer of
     core side = sqrt((8 x 491,634 + 28,127 + 650,000) / 0.52)
               = sqrt(4,611,199 / 0.52) = 2,977.9 um
 
-The pad ring is 320 um deep with the bond pads and the seal ring, and about
-41 um between the core and the pad cells holds the core ring, so the die is
-about 3.70 mm on a side. At this trial stage the outline is an estimate. It is
-fixed at RTL freeze from the synthesized cell area.
+The flow rounds this to 2,978 um. Each side of the die adds 361 um: 70 um of
+seal ring offset, the 70 um bond pad, the 180 um pad cell and 41 um between
+the pad cells and the core, which holds the core ring. The die is therefore
+2,978 + 2 x 361 = 3,700 um on a side. The outline is a trial estimate until
+RTL freeze, when it is fixed from the synthesized cell area.
 
-Data flow west to east. The FIFO, trackers, address generator, scatter and SPI
+Data flows from west to east. The FIFO, trackers, address generator, scatter and SPI
 logic fill a west strip. The eight frame-buffer macros stand in two columns and
-two bank rows, and the readout, divider and sharpness unit with the line buffer
-fill an east strip.
+two bank rows, and the readout, divider and sharpness unit fill an east strip,
+with the line buffer at its north end.
 
 ::
 
                   N: 4 ADC, SPI, irq, scan_en, test_mode, 9 supply
          +-----------+------------------+------------------+---------+
-         |           | A0  R0, pins down| A1  R0           |         |
+         |           | A0  R0, pins down| A1  R0           | line buf|
          |           |  bank 0 channel  |  bank 1 channel  |         |
          |           | B0  MX, pins up  | B1  MX           |         |
-   W:    | west      |..... 40 um gap between bank rows ...| east    |   E:
+   W:    | west      |........ gap between bank rows ......| east    |   E:
    clk,  | strip     | A2  R0           | A3  R0           | strip   |   pixel
-   adc_  | 995 um    |  bank 2 channel  |  bank 3 channel  | 374 um  |   bus,
-   dco,  |           | B2  MX           | B3  MX           |         |   7
-   adc_  | FIFO (SW) +------------------+------------------+ readout,|   supply
-   clk,  | trackers, |       south channel 75 um           | divider,|
-   15    | address,  |                                     | sharp-  |
-   ADC,  | scatter,  |                                     | ness,   |
-   2 sup | SPI (NW)  |                                     | line buf|
+   adc_  |           |  bank 2 channel  |  bank 3 channel  |         |   bus,
+   dco,  |           | B2  MX           | B3  MX           | readout,|   7
+   adc_  | FIFO (SW) +------------------+------------------+ divider,|   supply
+   clk,  | trackers, |            south channel            | sharp-  |
+   15    | address,  |                                     | ness    |
+   ADC,  | scatter,  |                                     |         |
+   2 sup | SPI (NW)  |                                     |         |
          +-----------+-------------------------------------+---------+
                   S: rst_n, VDD, VSS, 17 ADC
 
-The vertical stack sets the channel widths. Four macros, two bank channels, the
-gap between the bank rows and the south channel must fit the core side::
+The macro rows are placed from the north edge down, so the south channel takes
+what the stack leaves of the core height, and the east strip takes what the
+west strip and the macro columns leave of the core width::
 
-    4 x 626.7 + 2 x 175 + 40 + 75 = 2,971.8 um    (6.1 um to spare)
+    south channel = core height - (4 x 626.7 + 2 x 175 + 40)   = core height - 2,896.8 um
+    east strip    = core width  - (995 + 2 x 784.48 + 40)      = core width  - 2,604.0 um
 
-The horizontal line gives the east strip::
-
-    2,977.9 - 995 - 2 x 784.48 - 40 = 373.9 um
+Macro columns are snapped up to the placement sites and macro rows down to the
+manufacturing grid, so no channel comes out narrower than planned. The core
+edges snap to the placement grid, which leaves the trial core 2,977 x 2,975 um,
+2.6 um shorter than wide because of the 3.78 um row height. At the trial
+placement (run 8 of *Trial placement on the designed floorplan*) the regions
+measure as follows.
 
 .. list-table::
    :header-rows: 1
+   :widths: 26 16 58
 
    * - Region
-     - Size (um)
+     - Trial size (um)
      - Holds
    * - west strip
      - 995 wide
@@ -649,16 +665,21 @@ The horizontal line gives the east strip::
      - each bank's station, capture registers (one per macro) and result
        register
    * - gap between bank rows, gap between columns
-     - 40
+     - about 40
      - buses and clock trunk
    * - south channel
-     - 75 high
+     - 78 high
      - wiring from the south ADC pads to the FIFO
    * - east strip
-     - 373.9 wide
+     - 373 wide
      - readout, divider, sharpness, line buffer
 
-Macro origins in core coordinates (lower left, um), at the estimated core side:
+Utilization at that placement is 50.3% counting macros, with 496,075
+um\ :sup:`2` of cells including the scan flip-flops and 3,961,196 um\ :sup:`2`
+of macros. Clock tree and hold repair have not been added yet. These figures
+are trial estimates, fixed at RTL freeze.
+
+Macro origins in core coordinates (lower left, um) at the trial placement:
 
 .. list-table::
    :header-rows: 1
@@ -667,27 +688,32 @@ Macro origins in core coordinates (lower left, um), at the estimated core side:
      - Macro A (buffer 0), R0
      - Macro B (buffer 1), MX
    * - 0
-     - (995.0, 2345.1)
-     - (995.0, 1543.4)
+     - (995.04, 2348.16)
+     - (995.04, 1546.46)
    * - 1
-     - (1819.48, 2345.1)
-     - (1819.48, 1543.4)
+     - (1819.68, 2348.16)
+     - (1819.68, 1546.46)
    * - 2
-     - (995.0, 876.7)
-     - (995.0, 75.0)
+     - (995.04, 879.76)
+     - (995.04, 78.06)
    * - 3
-     - (1819.48, 876.7)
-     - (1819.48, 75.0)
+     - (1819.68, 879.76)
+     - (1819.68, 78.06)
 
 All macro pins lie on one long edge (the south edge in R0). Each bank's two
 macros face each other across the bank channel, A above with pins down and B
 below with pins up, so the bank's logic sits between its two pin rows. The
 ``A_DOUT`` pins spread over the macro's whole 784 um width, so the capture
 registers are spread along the channel, each within about 150 um of its pin.
-The macros of the two bank rows stand back to back across the 40 um gap. The
-line buffer is placed in the east strip at mid-height, in R0. Each macro has a
-5 um halo without standard cells, which the 6.1 um margin at the north edge
-allows.
+The macros of the two bank rows stand back to back across the gap. The line
+buffer is placed R0, with its pins down, centred at the north end of the east
+strip (origin (2672.16, 2856.08) at the trial placement).
+
+Every macro has a 10 um halo, a hard placement blockage beyond each edge, and
+the rows under it are cut. Apart from the halos, the gaps between macros are
+not blocked and keep their rows. With the whole gaps blocked, the global placer
+still left cells in them and the legalizer moved those cells by up to 815 um
+(*Trial placement on the designed floorplan*).
 
 Metal1 to Metal4 are blocked over the macros. The deposit buses (4 x 40 bits:
 valid, buffer, 11-bit word, half, 19-bit value, 7-bit weight) run from the
@@ -697,36 +723,26 @@ bus from A4 (its 11-bit word, with the shared valid and buffer bits), which
 reaches the macro address pins in the cycle after the event edge. The readout
 buses (4 x 64 bits) run from each bank's capture registers east along the same
 channels to the readout and are registered at both ends. Banks 1 and 3 are the
-farthest for deposits, and banks 0 and 2 for readout. The bus plan records each bus's layers, repeaters,
-stations and worst stage slack from flat extracted timing.
+farthest for deposits, and banks 0 and 2 for readout. The bus plan records each
+bus's layers, repeaters, stations and worst stage slack from flat extracted
+timing.
 
 Pads
 ----
 
-There are 20 pads on each side.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 10 90
-
-   * - Side
-     - Pads, in order
-   * - West
-     - From the south corner ``clk``, then ``adc_dco`` and ``adc_clk`` in the
-       southern quarter, ``IOVDD``, ``IOVSS`` and 15 ADC data pads.
-   * - South
-     - From the west corner ``rst_n``, ``VDD``, ``VSS`` and 17 ADC data pads.
-   * - North
-     - Four ADC data pads at the west end, then ``spi_sck``, ``spi_cs_n``,
-       ``spi_mosi``, ``spi_miso``, ``irq``, ``scan_en``, ``test_mode``, and
-       3 ``VDD``, 3 ``VSS``, 1 ``IOVDD`` and 2 ``IOVSS``.
-   * - East
-     - The pixel bus with ``pix_clk`` in the middle of its group, and 2
-       ``VDD``, 2 ``VSS``, 2 ``IOVDD`` and 1 ``IOVSS`` spread among its pads.
+There are 20 pads on each side, spread evenly along it with I/O fillers in
+every gap, so no two pads abut. Their order and cells are listed in
+*nefyn-lsr integration notes*, section Pads. ``clk`` and ``rst_n`` sit at the
+southwest corner, first on the west and on the south side, with ``adc_dco``
+and ``adc_clk`` in the southern quarter of the west side. The ADC data fill the
+rest of the west side, most of the south side and the west end of the north
+side. The FIFO sits in the southwest, next to ``adc_dco`` and to the south
+channel that brings in the south ADC pads. The host and test pads follow on
+the north side. The pixel bus takes the east side, with ``pix_clk`` in the
+middle of its 13 pads.
 
 All outputs use 16 mA or 30 mA pads, because a 4 mA pad takes about
-8.6 ns into 10 pF. The FIFO sits in the southwest, next to ``adc_dco`` and to
-the south channel that brings in the south ADC pads.
+8.6 ns into 10 pF.
 
 
 Clock tree
@@ -769,39 +785,43 @@ Power grid
 ==========
 
 TopMetal1 (vertical) and TopMetal2 (horizontal) carry the core ring and the
-grid, fed from the supply pads through the pad ring. The standard-cell rails are
-on Metal1 and connect to TopMetal1. Metal5 straps (horizontal) cross the SRAMs'
-vertical Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and tie them to
-TopMetal1. Signals pass over a macro on Metal5 only between those straps.
+grid. The ring has one band per supply on each layer, 10 um wide and 3 um
+apart, 4.5 um outside the core. It is tied to the supply rails of every pad
+cell, which run around the die through the I/O fillers and join the ``VDD`` and
+``VSS`` pads. Stripes 5 um wide at a 75.6 um pitch cross the core on both
+layers. The standard-cell rails are on Metal1 and connect to TopMetal1 through
+via stacks.
 
-The ring has one band per supply on each layer, as wide as the 41 um beside the
-core allows (about 18 um each). A wide ring matters because the west side has
-no core supply pad. Between the ``VDD`` pad near the southwest corner and the
-first ``VDD`` pad on the north side, the ring runs about 5 mm.
+Over the SRAMs, pairs of 3 um Metal5 straps (horizontal, one per supply) every
+50 um cross the macros' vertical Metal4 supply pins (``VDD!``, ``VDDARRAY!``,
+``VSS!``) and tie them to TopMetal1. ``VDDARRAY!`` is fed from core ``VDD``.
+Signals pass over a macro on Metal5 only between those straps.
 
-The static drop budget is 3% of 1.2 V (36 mV) on ``VDD`` and on ``VSS``. The
-chip is one level, so the whole budget belongs to it. A first estimate at an
-assumed 100 mW (83 mA per rail), well above what 30,000 cells and four active
-macros are expected to draw, is:
+The west side has no core supply pad. Between ``VDD`` pad 0 near the
+southwest corner and ``VDD`` pad 1 on the north side, its current runs about
+5 mm along the core ring and the pad-cell rails in parallel. The core ring
+alone would drop about 33 mV there, so the pad-cell rails are part of the grid.
+
+A first estimate of the static drop, against the budget of section Budgets, at
+an assumed 100 mW (83 mA per rail), well above what 30,000 cells and four
+active macros are expected to draw, is:
 
 .. list-table::
    :header-rows: 1
 
    * - Part
      - Estimate
-   * - grid mesh (2.2 um straps at 75.6 um pitch on both top layers) to the
-       core centre
-     - about 4 mV
-   * - west ring, 25 mA over 5 mm of 18 um TopMetal1, if the mesh carried
-       none of it
-     - about 18 mV
+   * - grid mesh to the core centre
+     - about 2 mV
+   * - west side, 25 mA drawn along it, if the mesh carried none of it
+     - about 10 mV
    * - Metal1 rails and via stacks
      - about 2 mV
-   * - total, against 36 mV
-     - about 24 mV
+   * - total
+     - about 14 mV
 
 The grid also stays within the DC current-density limits of the technology LEF.
-TopMetal1 allows 15 mA per um of width, so neither the ring nor a strap comes
+TopMetal1 allows 15 mA per um of width, so neither the ring nor a stripe comes
 near the limit. The sign-off measures the drop at the workload's power.
 
 
@@ -962,8 +982,9 @@ The project's scripts cover what the sign-off command does not measure.
        requests collide, with sums reduced to small counters. Each
        counterexample becomes a bench case. They run outside CI.
    * - floorplan check
-     - Utilization, macro positions, halos and orientations, pin sides, routing
-       layers and scan chains of the placed design, in CI.
+     - Utilization, macro positions, halos and orientations, pad sides and
+       order, routing layers, the Metal5 straps over the macros and the scan
+       chains of the placed design, in CI.
    * - scan shift simulation
      - Alternating patterns through each chain in ``test_mode``.
    * - four-state reset simulation

@@ -114,9 +114,9 @@ the capture registers have about +1.5 ns, as the plan's read budget expects.
      - +7.338
      - not recorded
 
-Run 7's floorplan: die 3,700 um square, core 2,977 x 2,975 um (the row grid
-takes 2.6 um), utilization 50.3% counting macros, west strip 995 um, east strip
-373 um, bank channels 178 um, gaps about 40 um, south channel 78 um. Chains of
+Run 7's floorplan: die 3,700 um square, core 2,977.44 x 2,974.86 um (the rows
+snap it to their grid), utilization 50.3% counting macros, west strip 995 um, east strip
+373 um, bank channels 175 um, gaps about 40 um. Chains of
 786, 786, 785 and 785 flip-flops from ``adc_pd[k]`` to the ``pix_data[k]``
 register. ``scripts/check_floorplan.tcl``: 62 items passed, none failed; on a
 copy with ``u_bank1/u_buffer_a`` mirrored it fails on that macro's orientation.
