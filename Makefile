@@ -30,4 +30,13 @@ bench:
 early: place
 	signoff run $(CONFIG) --early $(PLACED_ODB) --out $(BUILD)/signoff/early
 
-ci: bench place early check-floorplan check-floorplan-bad
+ci: bench latency latency-fault-check place early check-floorplan check-floorplan-bad
+
+# The latency check must fail when one cycle is added to every write
+.PHONY: latency-fault-check
+latency-fault-check:
+	@if $(MAKE) --no-print-directory latency-fault > $(BUILD)/latency_fault.log 2>&1; then \
+	  echo "ci: make latency-fault passed, but it must fail"; exit 1; \
+	fi
+	@grep "LATENCY FAIL" $(BUILD)/latency_fault.log
+	@echo "ci: the latency check rejects a write one cycle late"

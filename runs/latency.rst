@@ -2,8 +2,8 @@
 Capture-to-write latency
 =======================
 
-``make latency`` simulated the RTL (commit 0bc3631, ``SINE_ENTRIES`` = 64,
-which does not change the pipeline) and followed 1,000 samples at each of 64
+``make latency`` simulated the RTL at commit 0bc3631 (``SINE_ENTRIES`` = 64)
+and again at commit 032baf7 (96), with the same figures, and followed 1,000 samples at each of 64
 ``adc_dco`` phases per condition, from the ``adc_dco`` edge that writes a
 sample into the FIFO to the ``clk`` edge that writes its deposit into a
 frame-buffer macro. All four banks gave the same figure in every run.

@@ -29,7 +29,7 @@ Figures come from the runs named, at commit `d01d729` unless noted.
 | insertion delay from the CLK pad | at most 3.5 ns | not run | |
 | clock skew | at most 0.6 ns | not run | |
 | ADC input, pixel output, SPI budgets | 1 to 9 ns; -2 to 10 ns; 40 ns | constraints pass `signoff --early`; slack at placement positive | placement 8, `make early` |
-| capture to last deposit written | at most 11 cycles | 10.984 cycles (11 edges), worst of standing entry and late synchronizer | `runs/latency.rst` (commit 0bc3631) |
+| capture to last deposit written | at most 11 cycles | 10.984 cycles (11 edges), worst of standing entry and late synchronizer | `runs/latency.rst` (commits 0bc3631 and 032baf7) |
 | throughput | 2.0 clk cycles per sample | 2.0 | bench run `workload` |
 | cells at first synthesis | about 31,000 | 31,061 at `SINE_ENTRIES` = 96 | `runs/synth-sine-entries.rst` |
 | die | square, 52% utilization counting macros, fixed at RTL freeze | 3,700 um square trial die, 50.3% at placement | placement 8 |
@@ -63,7 +63,7 @@ sign-off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
 
 | command | what it does |
 |---|---|
-| `.ci/run` | the test command: everything that CI runs (`make ci`) |
+| `.ci/run` | the test command: everything that CI runs (`make ci`: bench, latency and its fault case, flow to placement, early sign-off, floorplan check and its bad input) |
 | `make bench` | `signoff run signoff/nefyn_lsr.toml --only lock,design,bench` |
 | `make synth`, `make floorplan`, `make place` | flow stages, databases under `build/flow` |
 | `make early` | `signoff run --early` on the placed database |
