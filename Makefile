@@ -31,6 +31,7 @@ help:
 	@echo "make handoff   GDS, LEF, Liberty by corner, netlists, SPEF and SDC under build/handoff"
 	@echo "make pads | bus-plan   pad list, bond diagram and bus plan tables from the routed database"
 	@echo "make layers | layers-placed   signal and clock layers, standing in for the top_layer item"
+	@echo "make antenna-strict   antenna ratios of the finished GDS without the diode credit (antenna-strict-fault-check)"
 	@echo "make ci        everything that CI runs"
 
 # Run the function checks that need only the sources

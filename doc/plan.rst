@@ -1065,6 +1065,14 @@ The project's scripts cover what the sign-off command does not measure.
        mutant that the bench does not catch, on a harness of the units that
        decide the mutated register, with two bad inputs that must give a
        counterexample.
+   * - strict antenna check (``make antenna-strict``)
+     - The kit's antenna deck on the finished GDS with the diode credit taken
+       off: every net without a diode of more than 0.16 um2 is held to the
+       ratios without a diode, whatever metal joins the diode. The sign-off
+       command's antenna check reads the database, where the SRAM pins carry
+       no antenna values, and the kit's deck credits a diode that only a
+       higher metal reaches; this check sees both. Its bad input is the GDS
+       with the antenna diode cell emptied.
    * - sum bound (``make sum-bound-fault-check``)
      - The ``saturation`` run's check of every pixel sum against
        1,023 x 4,095, seen to fail with the weight limit raised in a copy of

@@ -10,7 +10,8 @@ HANDOFF_RUN = FLOW_DIR=$(abspath flow) OUT=$(abspath $(HANDOFF)) ODB=$(abspath $
 OWN_CHECKS = scan-shift scan-shift-fault-check xcheck xcheck-fault-check latency latency-fault-check \
 	latency-netlist clock-tree clock-tree-fault-check utilization utilization-fault-check \
 	current-density current-density-fault-check check-floorplan-routed check-floorplan-bad \
-	layers layers-fault-check mutant-proofs mutant-proofs-fault-check sum-bound-fault-check
+	layers layers-fault-check mutant-proofs mutant-proofs-fault-check sum-bound-fault-check \
+	antenna-strict antenna-strict-fault-check
 
 .PHONY: signoff signoff-run own-checks handoff check-floorplan-routed
 

@@ -329,3 +329,51 @@ Own checks on the release database (``build/own_*.log``):
        late, clock tree, utilization, current density, the mirrored macro,
        the lifted wire, the two mutant proof inputs, and the raised weight
        limit (sum 4,194,277 with weight 1,058)
+
+After release 1.0: the top-layer row again, and antennas without the diode credit
+==============================================================================
+
+Both runs read the database of the release: the main build's ``6_final.odb``
+has the same SHA-256 as the release's, and its finished GDS differs from the
+release's only in the time stamps of its library and structure headers
+(1,280 bytes, every one in a BGNLIB or BGNSTR record).
+
+**Routing, top layer.** ``signoff run signoff/nefyn_lsr.toml --only routing``
+(signoff 1.6d) was run again on that database to see whether the command now
+leaves the bond pads out. It does not: the item still reports::
+
+    fail top_layer: 60 nets above Metal5: adc_clk on TopMetal2 at 105.000 721.000 um,
+        adc_dco on TopMetal2 at 105.000 574.000 um, ... and 55 more
+
+and the other five items (inside, opens, rules, shorts) pass, with
+2,693,934 um of signal wire. The ``tool:`` row stands, with ``make layers`` in
+its place.
+
+**Antennas across the macro edges.** The sign-off command's antenna check
+reads the database, where the SRAM macros' pins carry no antenna values, and
+the kit's antenna deck credits a net with a diode whenever one joins it, even
+if only a higher metal reaches the diode. Either can let a long wire into a
+macro pin, or a gate that a macro drives, pass while its ratio is over the
+limit. ``make antenna-strict`` (``scripts/antenna_strict.sh``) builds a copy of
+the kit's deck at run time in which a net with a diode of more than 0.16 um2
+has no ratio and every other net is held to the limits without a diode, and
+runs it on the finished GDS at 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - result
+   * - finished GDS of the release database
+     - ANTENNA_STRICT PASS: 0 markers in 31 rules, in 16 to 17 minutes
+   * - the same GDS with the 3,064 ``sg13g2_antennanp`` diodes emptied
+       (``make antenna-strict-fault-check``)
+     - FAIL with 472 markers: Ant.b on Metal2 (2), Metal3 (30), Metal4,
+       Metal5, TopMetal1 and TopMetal2 (110 each); so 110 nets need the
+       diodes that the flow placed at the macro pins and by antenna repair
+   * - a file that is not a GDS
+     - FAIL: klayout ends with status 1
+
+Both are now among the own checks of ``make signoff``, where they add about
+35 minutes at 8 threads; they were not part of the release run, and CI,
+which builds no GDS, does not run them.

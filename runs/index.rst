@@ -118,3 +118,12 @@ routing.
      - 0 router violations, 0 DRC markers, LVS 26 of 26
      - 593,512 um2 of cells, 53.0% routed, counting macros
      - *Closure of the routed chip*, section Release 1.0
+   * - after release 1.0: ``--only routing`` again, strict antenna deck
+     - finished GDS of the release database
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - top_layer still counts the 60 bond pads; 0 antenna markers without the diode credit, 472 with the diodes emptied
+     - unchanged
+     - *Closure of the routed chip*, section After release 1.0

@@ -16,8 +16,9 @@ on a 3,656 um square die.
 **Release 1.0** is built from commit `768d4c5`. Its sign-off run gave
 **SIGNOFF OPEN**: 28 checks passed, and the one open item is a `tool:` row,
 the routing check's `top_layer` item, which counts the chip's ports on their
-bond pads in TopMetal2 (see *Open items*). Every own check passed on the same
-database. The chip is therefore not signed off in the sense of SIGNOFF PASS;
+bond pads in TopMetal2 (see *Open items*). Every own check of that commit
+passed on the same database, and the strict antenna check, added after the
+release, passed on it too. The chip is therefore not signed off in the sense of SIGNOFF PASS;
 no other item is open. RTL freeze is at commit `a816e28`.
 
 ## Targets and results
@@ -47,6 +48,7 @@ Figures come from the release run (`make signoff` from a clean checkout of
 | static IR drop | 3% per rail | 0.389% on VDD (4.67 mV), 0.348% on VSS (4.17 mV), fed from the supply pads | signoff ir |
 | electromigration | within the DC limits | every segment within; worst 18.9% of the limit, Metal1 (VDD) | `make current-density` |
 | DRC, LVS, antenna | no marker, every pin on its net | 0 DRC markers (591 rules and density), LVS 26 of 26 items, 0 antenna violations, 0 router violations | signoff drc, lvs, antenna, routing |
+| antenna ratios with no diode credit | no marker | 0 markers in 31 rules of the kit's deck on the finished GDS (run after the release on its database, *After release 1.0* in `runs/closure.rst`) | `make antenna-strict` |
 | scan | four chains within 5%, every bit shifts | 789, 789, 788, 788 flip-flops, 0 mismatches | `make scan-shift` |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% of 746 lines and 305 branches; 29 of 30 and 19 of 20 mutants, both survivors proved equivalent | signoff coverage, mutants; `make mutant-proofs` |
 
@@ -64,7 +66,8 @@ the two surviving mutants, the latency simulation on RTL and netlist, the
 four-state reset simulation, constraints by mode, the flow to the finished
 GDS with the planned clock trunk, control trees and a repair stage on the
 extracted routed layout, the scan shift simulation, the own checks of clock
-tree, utilization, current density, floorplan and layers, the pad list and
+tree, utilization, current density, floorplan, layers and antenna ratios
+without the diode credit, the pad list and
 bond diagram (`doc/pads.rst`), the bus plan (`doc/bus_plan.rst`) and the
 hand-off views (`make handoff`, described in `doc/integration.rst`).
 
@@ -78,7 +81,9 @@ hand-off views (`make handoff`, described in `doc/integration.rst`).
   passes when none lies above Metal5 apart from the port pins on their bond
   pads (its bad input, a routed wire moved to TopMetal1 in a copy, fails in
   `make layers-fault-check`). It runs in `make signoff` on the routed
-  database and, as `make layers-placed`, in CI.
+  database and, as `make layers-placed`, in CI. The item was run again
+  after the release with the same signoff version and still counts the 60
+  bond pads (*After release 1.0* in `runs/closure.rst`).
 - The sign-off DRC ran the kit's main deck and density, not its extra rules,
   which the command leaves out above 10,000 cells.
 - Inside the kit's SRAM, I/O and filler cells neither DRC nor LVS looks; they
@@ -100,7 +105,7 @@ for `make model` the Debian package `rumur`.
 | `make signoff` | everything from a clean checkout to GDS, `signoff run` in full with `--record`, every own check, the hand-off views, the pad list, the bus plan and the layout picture |
 | `make handoff` | GDS, LEF, Liberty for each corner, netlists, SPEF and resolved SDC under `build/handoff` |
 | `make pads`, `make bus-plan` | pad list and bond diagram, and the bus plan's tables, from the routed database |
-| `make scan-shift`, `latency-netlist`, `clock-tree`, `utilization`, `current-density`, `xcheck`, `check-floorplan`, `layers`, `mutant-proofs` | the own checks; each `-fault-check` target must see its bad input fail |
+| `make scan-shift`, `latency-netlist`, `clock-tree`, `utilization`, `current-density`, `xcheck`, `check-floorplan`, `layers`, `mutant-proofs`, `antenna-strict` | the own checks; each `-fault-check` target must see its bad input fail |
 | `make adopt-stamps` | stamp the stages of an existing build made from these sources, so that they are kept; a stage is redone when the content of its inputs changes |
 | `make model` | Murphi models, outside CI (`model-fault` must fail) |
 
