@@ -355,8 +355,9 @@ ignore writes. Reserved bits read 0. No register changes when it is read.
    * - 0x00
      - ``ID``
      - RO
-     - [31:0] chip identifier
-     - 0x4C535201
+     - [31:0] chip identifier: 0x4C535202 from release 1.1, 0x4C535201 in
+       release 1.0
+     - 0x4C535202
    * - 0x01
      - ``CONTROL``
      - RW
@@ -367,12 +368,13 @@ ignore writes. Reserved bits read 0. No register changes when it is read.
      - ``STATUS``
      - W1C, RO
      - [0] frame_done (W1C), [1] overrun (W1C), [2] spi_late (W1C),
-       [8] clear_busy (RO), [9] filling_buffer (RO)
+       [3] readout_done (W1C, from release 1.1), [8] clear_busy (RO),
+       [9] filling_buffer (RO)
      - 0
    * - 0x03
      - ``IRQ_ENABLE``
      - RW
-     - [0] frame_done, [1] overrun
+     - [0] frame_done, [1] overrun, [2] readout_done (from release 1.1)
      - 0
    * - 0x04
      - ``FRAME_LENGTH``
@@ -459,6 +461,17 @@ Notes on the fields:
   readout, 33,808 or 33,809 ``clk`` cycles after that frame's frame done. If
   you read both soon after the frame-done interrupt, they belong to the same
   frame.
+* ``STATUS.readout_done`` (from release 1.1) is set at the ``clk`` edge at
+  which ``ENERGY_LOW`` and ``ENERGY_HIGH`` take the energy of a finished
+  readout, the same edge as above: 33,808 or 33,809 edges after the edge at
+  which that frame's ``STATUS.frame_done`` is set, depending on the
+  ``pix_clk`` phase. Once it is 1, both registers hold that frame's energy
+  until the next readout ends, which is at least 34,816 cycles later. A
+  readout that a soft reset or ``rst_n`` cuts short does not set it. Like
+  the other W1C bits, a write of 1 to bit 3 clears it, a write of 0 leaves
+  it, and a set in the same cycle as the clearing write wins. Release 1.0
+  reads 0 in bit 3 of ``STATUS`` and of ``IRQ_ENABLE``, and ignores a write
+  to them, so host firmware can tell the releases apart by ``ID``.
 * ``FRAME_SAMPLES``, ``FRAME_COUNT``, ``ENERGY_LOW`` and ``ENERGY_HIGH``
   describe the datapath's frames and read 0 after a soft reset, which also
   clears the dither history. All other registers keep their values through a
@@ -469,10 +482,15 @@ Notes on the fields:
 
 ``irq`` is a registered output::
 
-    irq = (STATUS.frame_done & IRQ_ENABLE[0]) | (STATUS.overrun & IRQ_ENABLE[1])
+    irq = (STATUS.frame_done   & IRQ_ENABLE[0])
+        | (STATUS.overrun      & IRQ_ENABLE[1])
+        | (STATUS.readout_done & IRQ_ENABLE[2])      from release 1.1
 
-It rises one ``clk`` cycle after the status bit is set and falls one cycle after
-a write clears it.
+It rises one ``clk`` cycle after a status bit is set with its enable on, or
+after the enable is written 1 with the status bit set. It falls one cycle
+after the last set bit that it follows is cleared or its enable is written 0,
+and stays 1 while any other enabled bit is set. ``STATUS.spi_late`` does not
+drive ``irq``.
 
 
 Resets
@@ -594,8 +612,9 @@ No port accepts a transfer while the logic behind it is in reset:
        and ``pix_data`` at 0. A frame being sent stops at once.
      - The readout of the first frame completed after the reset.
    * - ``irq``
-     - 0 during ``rst_n``. A soft reset leaves ``STATUS`` and ``irq`` as they
-       are.
+     - 0 during ``rst_n``, with every ``STATUS`` W1C bit and ``IRQ_ENABLE``.
+       A soft reset leaves ``STATUS`` and ``irq`` as they are,
+       ``STATUS.readout_done`` included.
      - Follows ``STATUS`` and ``IRQ_ENABLE``.
 
 
@@ -642,7 +661,35 @@ Requests that meet
      - They fall in different cycles (*nefyn-lsr plan*, section Sharpness and
        dither).
    * - SPI write to a W1C bit and its hardware set in the same cycle
-     - The set wins and the bit stays 1, so no event is lost.
+     - The set wins and the bit stays 1, so no event is lost. This holds for
+       ``STATUS.readout_done`` as for the other W1C bits: a clearing write
+       taken at the edge at which ``ENERGY_LOW`` and ``ENERGY_HIGH`` are
+       latched leaves the bit 1, and ``irq`` with it when enabled.
+   * - A soft reset during a readout (from release 1.1)
+     - The readout stops at once and ``ENERGY_LOW`` and ``ENERGY_HIGH`` read
+       0 from the edge W + 1, but ``STATUS.readout_done`` is not set, since
+       no readout finished. A ``STATUS.readout_done`` already set stays 1,
+       and ``irq`` stays as it is, as for the other ``STATUS`` bits. The bit
+       is next set at the end of the readout of the first frame completed
+       after the reset.
+   * - ``rst_n`` during a readout (from release 1.1)
+     - The readout stops and ``STATUS.readout_done`` and ``IRQ_ENABLE`` are
+       0 while ``rst_n`` is low and after it. The bit is next set at the end
+       of the readout of the first frame completed after the reset.
+   * - An SPI access in the first cycle after a reset ends
+     - After ``rst_n``, the register file leaves reset at edge 2 (see
+       Resets). No transfer starts before ``rst_n`` rises, so the first
+       request reaches the register file no earlier than the third ``clk``
+       edge after ``spi_sck`` edge 8 of the first frame, some 70 edges after
+       the rise at 10 MHz. It acts as any later one: a read of ``STATUS``
+       returns ``readout_done`` = 0 and ``clear_busy`` = 1 during the
+       start-up clear, and a write to ``STATUS`` or ``IRQ_ENABLE`` takes
+       effect at the edge that takes the request. A soft reset leaves the
+       register file running: a request taken at W + 1, the first edge of
+       the datapath reset, or at W + 17, the first edge after it, acts as at
+       any other time. A read returns ``STATUS.readout_done`` as it was before
+       the reset, and a clearing write clears it, since no readout can end
+       until the first frame completed after the reset has been read out.
    * - SPI write to ``X_OFFSET`` or ``Y_OFFSET`` and the dither update in the
        same cycle
      - The host write wins and the update is lost. In different cycles the
