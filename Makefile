@@ -32,11 +32,15 @@ help:
 	@echo "make pads | bus-plan   pad list, bond diagram and bus plan tables from the routed database"
 	@echo "make layers | layers-placed   signal and clock layers, standing in for the top_layer item"
 	@echo "make antenna-strict   antenna ratios of the finished GDS without the diode credit (antenna-strict-fault-check)"
+	@echo "make eco1-sources | eco1-bench | eco1-function   ECO 1's patched sources and their function checks"
+	@echo "make eco1-synth | eco1-cones | eco1 | eco1-gds   ECO 1 on the routed release 1.0 database"
+	@echo "make eco1-signoff | eco1-own-checks | eco1-release   ECO 1's sign-off, own checks and release 1.1 views"
+	@echo "make eco1-drc-release1   the kit's extra DRC rules on release 1.0's GDS"
 	@echo "make ci        everything that CI runs"
 
 # Run the function checks that need only the sources
 bench:
-	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench -j $(NUM_CORES)
 
 # The same with mutants and coverage, as CI runs them since RTL freeze
 function:
@@ -49,7 +53,9 @@ early: place
 # CI parts, each a make of its own with its log in build/ci
 # A new check goes into one of the two lists. The source checks run beside the flow,
 # and the placed checks start once place has passed.
-CI_SOURCE_CHECKS = function latency latency-fault-check xcheck xcheck-fault-check \
+# Release 1.0's bench runs on its frozen sources, and mutants and coverage on ECO 1's
+# patched copy, which is the design that changes.
+CI_SOURCE_CHECKS = bench eco1-function latency latency-fault-check xcheck xcheck-fault-check \
 	mutant-proofs mutant-proofs-fault-check sum-bound-fault-check
 CI_PLACED_CHECKS = early check-floorplan check-floorplan-bad utilization utilization-fault-check layers-placed \
 	pads-fault-check
@@ -59,8 +65,10 @@ CI_TAIL = 40
 
 # Threads of a part, NUM_CORES unless set here, and its own variables in CI_ARGS_part
 # (ODB=$(PLACED_ODB), say, for a check that reads the routed design by default)
-# The function checks take 7 of the CI machine's 15 cores while the flow takes 8.
-CI_CORES_function = 7
+# ECO 1's function checks take 6 of the CI machine's 15 cores, release 1.0's bench 2 and
+# the flow 8.
+CI_CORES_eco1-function = 6
+CI_CORES_bench = 2
 CI_ARGS_pads-fault-check = ODB=$(PLACED_ODB) PADS_TABLE=$(CI_LOGS)/pads.rst PADS_IMAGE=$(CI_LOGS)/bond_diagram.png
 
 .PHONY: ci-parts $(CI_PARTS:%=ci-%)

@@ -1,6 +1,6 @@
 # Own checks on the placed and routed design
 
-CHECKS = $(BUILD)/checks
+CHECKS ?= $(BUILD)/checks
 CHECK_THREADS ?= 2
 ODB ?= $(FLOW_RESULTS)/6_final.odb
 SPEF_DIR ?= $(BUILD)/signoff/full/parasitics

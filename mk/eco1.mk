@@ -3,7 +3,7 @@
 ECO1 = $(BUILD)/eco1
 ECO1_SRC = $(ECO1)/src
 ECO1_CONFIG = signoff/nefyn_lsr_eco1.toml
-ECO1_PATCHES = eco/eco1/rtl.patch eco/eco1/model.patch eco/eco1/bench.patch
+ECO1_PATCHES = eco/eco1/rtl.patch eco/eco1/model.patch eco/eco1/bench.patch eco/eco1/tests.patch
 
 .PHONY: eco1-sources eco1-bench eco1-function
 
@@ -13,7 +13,9 @@ ECO1_PATCHES = eco/eco1/rtl.patch eco/eco1/model.patch eco/eco1/bench.patch
 eco1-sources:
 	@rm -rf $(ECO1_SRC)
 	@mkdir -p $(ECO1_SRC)
+	@mkdir -p $(ECO1_SRC)/tests
 	@cp -r rtl model tb $(ECO1_SRC)/
+	@cp -r tests/xcheck tests/latency $(ECO1_SRC)/tests/
 	@for patch in $(ECO1_PATCHES); do \
 	  echo "eco1: applying $$patch"; \
 	  out=$$(patch -d $(ECO1_SRC) -p1 --fuzz=0 --no-backup-if-mismatch --reject-file=- < $$patch) || { echo "$$out"; exit 1; }; \
@@ -28,3 +30,110 @@ eco1-bench: eco1-sources
 # The same with mutants and coverage
 eco1-function: eco1-sources
 	signoff run $(ECO1_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/eco1_function -j $(NUM_CORES)
+
+# Synthesis of the patched copy with the frozen settings
+ECO1_FLOW = $(ECO1)/flow
+ECO1_SYNTH = $(ECO1_FLOW)/results/ihp-sg13g2/nefyn_lsr/base/1_synth.v
+
+.PHONY: eco1-synth eco1-cones eco1 eco1-gds
+
+eco1-synth: eco1-sources
+	@$(MAKE) --no-print-directory synth FLOW_WORK=$(ECO1_FLOW) FLOW_RTL=$(ECO1_SRC)/rtl
+
+# Registers whose logic the patch changes, and the cells of their new cones
+# Both netlists are flattened with the Liberty cells as black boxes, and cones.py
+# compares each register's inputs on random patterns.
+ECO1_CONES = $(ECO1)/cones
+ECO1_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+	$(foreach m,RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
+ECO1_FLATTEN = $(foreach lib,$(ECO1_LIBERTY),read_liberty -lib $(lib);) read_verilog $(1); hierarchy -top nefyn_lsr; \
+	setattr -mod -unset keep_hierarchy; flatten -separator /; write_json $(2)
+
+eco1-cones: synth eco1-synth
+	@mkdir -p $(ECO1_CONES)
+	yosys -q -l $(ECO1_CONES)/frozen.log -p "$(call ECO1_FLATTEN,$(FLOW_RESULTS)/1_synth.v,$(ECO1_CONES)/frozen.json)"
+	yosys -q -l $(ECO1_CONES)/patched.log -p "$(call ECO1_FLATTEN,$(ECO1_SYNTH),$(ECO1_CONES)/patched.json)"
+	python3 eco/eco1/cones.py $(firstword $(ECO1_LIBERTY)) $(ECO1_CONES)/frozen.json $(ECO1_CONES)/patched.json \
+	  $(ECO1_CONES)/cones.tcl
+
+# The ECO stage on the routed release 1.0 database
+ECO1_RESULTS = $(ECO1_FLOW)/results/ihp-sg13g2/nefyn_lsr/eco
+ECO1_LOGS = $(ECO1_FLOW)/logs/ihp-sg13g2/nefyn_lsr/eco
+ECO1_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) \
+	WORK_HOME=$(abspath $(ECO1_FLOW)) FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES)
+eco1_LABEL = eco1: stage
+eco1_STAMP = $(ECO1_RESULTS)/eco1.stamp
+eco1_FILES = $(ECO1_RESULTS)/eco_start.* $(ECO1_RESULTS)/6_* $(ECO1_RESULTS)/*.spef $(ECO1_ODB) $(ECO1_LOGS)/*
+ECO1_ODB = $(ECO1_RESULTS)/eco1_final.odb
+eco1_RESULTS = $(addprefix $(ECO1_RESULTS)/6_final.,odb v sdc def gds) $(ECO1_ODB)
+eco1_INPUTS = eco/eco1/eco.tcl $(ECO1_CONES)/cones.tcl $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc
+eco1_SETTINGS = $(FLOW_SETTINGS) finish
+eco1_CHECK = --tool "openroad -version" --tool "klayout -v"
+eco1_UPSTREAM =
+ECO1_STEPS = mkdir -p $(ECO1_RESULTS) $(ECO1_LOGS); \
+	cp $(FLOW_RESULTS)/6_final.odb $(ECO1_RESULTS)/eco_start.odb; \
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO1_RESULTS)/eco_start.sdc; \
+	echo "eco1: applying ECO 1 to a copy of $(FLOW_RESULTS)/6_final.odb"; \
+	$(ECO1_ORFS) run RUN_SCRIPT=$(abspath eco/eco1/eco.tcl) RUN_LOG_NAME_STEM=eco1 \
+	  ECO_CONES=$(abspath $(ECO1_CONES)/cones.tcl) > /dev/null; \
+	grep "^eco1:" $(ECO1_LOGS)/eco1.log | grep -v "^eco1: placed\|^eco1: removed"; \
+	[ -f $(ECO1_RESULTS)/6_1_fill.odb ] || { tail -n 30 $(ECO1_LOGS)/eco1.log; exit 1; }; \
+	echo "eco1: writing the final database, netlist and layout"; \
+	$(ECO1_ORFS) do-6_report do-gds > $(ECO1_LOGS)/eco1_finish.log 2>&1 \
+	  || { tail -n 30 $(ECO1_LOGS)/eco1_finish.log; exit 1; }; \
+	ln -f $(ECO1_RESULTS)/6_final.odb $(ECO1_ODB)
+
+eco1: finish eco1-cones
+	$(call stage_run,eco1,$(ECO1_STEPS))
+
+# Seal ring and fill on the ECO layout
+eco1-gds: eco1
+	@$(MAKE) --no-print-directory gds IN=$(ECO1_RESULTS)/6_final.gds OUT=$(ECO1_RESULTS)/nefyn_lsr.gds
+
+# Sign-off of ECO 1, and the kit's extra DRC rules on release 1.0's GDS
+ECO1_SIGNOFF = $(BUILD)/signoff/eco1
+
+.PHONY: eco1-signoff eco1-signoff-run eco1-drc-release1 eco1-own-checks eco1-release
+
+eco1-signoff: eco1-gds
+	@$(MAKE) --no-print-directory eco1-signoff-run
+
+eco1-signoff-run:
+	signoff run $(ECO1_CONFIG) --out $(ECO1_SIGNOFF) --record -j $(NUM_CORES)
+
+eco1-drc-release1: gds
+	signoff run $(ECO1_CONFIG) --only drc -D layout=$(FLOW_RESULTS) --out $(BUILD)/signoff/drc_extra_release1 -j $(NUM_CORES)
+
+# Every own check on the ECO database and the patched sources
+ECO1_CHECK_VARS = CHECKS=$(ECO1)/checks ODB=$(ECO1_ODB) SCAN_ODB=$(ECO1_ODB) LATENCY_ODB=$(ECO1_ODB) \
+	FLOORPLAN_ODB=$(ECO1_ODB) SPEF_DIR=$(ECO1_SIGNOFF)/parasitics IR_DIR=$(ECO1_SIGNOFF)/ir \
+	ANTENNA_GDS=$(ECO1_RESULTS)/nefyn_lsr.gds XCHECK_SOURCES=$(ECO1_SRC) XCHECK_BENCH=$(ECO1_SRC)/tests/xcheck \
+	XCHECK_BUILD=$(ECO1)/xcheck LATENCY_BENCH=$(ECO1_SRC)/tests/latency LATENCY_NETLIST_NAME=eco1_final
+ECO1_OWN_CHECKS = scan-shift scan-shift-fault-check xcheck xcheck-fault-check latency-netlist \
+	latency-netlist-fault-check clock-tree clock-tree-fault-check utilization-final current-density \
+	current-density-fault-check check-floorplan-routed layers layers-fault-check eco1-drc-release1 \
+	antenna-strict antenna-strict-fault-check
+
+eco1-own-checks: eco1-sources
+	@failed=""; \
+	for check in $(ECO1_OWN_CHECKS); do \
+	  echo "eco1-own-checks: $$check"; \
+	  $(MAKE) --no-print-directory $$check $(ECO1_CHECK_VARS) > $(ECO1)/own_$$check.log 2>&1 || failed="$$failed $$check"; \
+	  tail -n 2 $(ECO1)/own_$$check.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco1-own-checks: failed:$$failed"; exit 1; fi; \
+	echo "eco1-own-checks: all passed"
+
+# Hand-off views, pad list, bus plan and layout picture of release 1.1
+ECO1_RELEASE_VARS = ODB=$(ECO1_RESULTS)/6_final.odb SPEF_DIR=$(ECO1_SIGNOFF)/parasitics \
+	SIGNOFF_OUT=$(ECO1_SIGNOFF) HANDOFF=$(ECO1)/handoff HANDOFF_ODB=$(ECO1_RESULTS)/6_final.odb \
+	HANDOFF_GDS=$(ECO1_RESULTS)/nefyn_lsr.gds LAYOUT_ODB=$(ECO1_RESULTS)/6_final.odb \
+	PADS_RUN="the release 1.1 run, recorded in *ECO 1 and release 1.1*"
+
+eco1-release:
+	@status=0; \
+	for step in handoff pads bus-plan layout-picture; do \
+	  $(MAKE) --no-print-directory $$step $(ECO1_RELEASE_VARS) || status=1; \
+	done; \
+	exit $$status

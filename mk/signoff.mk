@@ -1,8 +1,9 @@
 # Sign-off of the routed chip and the hand-off views
 
-SIGNOFF_OUT = $(BUILD)/signoff/full
-HANDOFF = $(BUILD)/handoff
-HANDOFF_ODB = $(FLOW_RESULTS)/6_final.odb
+SIGNOFF_OUT ?= $(BUILD)/signoff/full
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_ODB ?= $(FLOW_RESULTS)/6_final.odb
+HANDOFF_GDS ?= $(FLOW_RESULTS)/nefyn_lsr.gds
 HANDOFF_RUN = FLOW_DIR=$(abspath flow) OUT=$(abspath $(HANDOFF)) ODB=$(abspath $(HANDOFF_ODB)) \
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/handoff.tcl)
 
@@ -15,17 +16,18 @@ OWN_CHECKS = scan-shift scan-shift-fault-check xcheck xcheck-fault-check latency
 
 .PHONY: signoff signoff-run own-checks handoff check-floorplan-routed
 
-# Rebuild to the finished GDS, then run the sign-off command and every own check, and
-# write the hand-off views, the pad list and the bus plan
-# Each step runs even when an earlier one fails, and the target fails at the end.
+# Rebuild release 1.0 to the finished GDS and sign it off with every own check and its
+# hand-off views, apply ECO 1 and sign it off, run every own check on the ECO database,
+# and write release 1.1's hand-off views, pad list, bus plan and layout picture
+# The ECO is applied and signed off while release 1.0's sign-off runs. Each step runs
+# even when an earlier one fails, and the target fails at the end.
 signoff: finish gds
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-run eco1-signoff || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
-	$(MAKE) --no-print-directory pads || status=1; \
-	$(MAKE) --no-print-directory bus-plan || status=1; \
-	$(MAKE) --no-print-directory layout-picture || status=1; \
+	$(MAKE) --no-print-directory eco1-own-checks || status=1; \
+	$(MAKE) --no-print-directory eco1-release || status=1; \
 	exit $$status
 
 # Every check of the sign-off command, with its figures recorded in runs/signoff.csv
@@ -44,8 +46,9 @@ own-checks:
 	echo "own-checks: all passed"
 
 # Floorplan and scan rules on the routed design
+FLOORPLAN_ODB ?= $(FLOW_RESULTS)/6_final.odb
 check-floorplan-routed:
-	ODB=$(FLOW_RESULTS)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl
+	ODB=$(FLOORPLAN_ODB) $(OPENROAD) scripts/check_floorplan.tcl
 
 # Layout abstract, netlists, parasitics, timing models by corner and resolved constraints
 # The parasitics are copied from the sign-off run, which must have read this database.
@@ -56,7 +59,7 @@ handoff: finish gds
 	  echo "handoff: $(SIGNOFF_OUT) was not run on $(HANDOFF_ODB), run make signoff-run first"; exit 1; \
 	fi
 	@mkdir -p $(HANDOFF)
-	cp $(FLOW_RESULTS)/nefyn_lsr.gds $(HANDOFF)/nefyn_lsr.gds
+	cp $(HANDOFF_GDS) $(HANDOFF)/nefyn_lsr.gds
 	VIEW=abstract $(HANDOFF_RUN) RUN_LOG_NAME_STEM=handoff_abstract > /dev/null
 	cp $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef $(HANDOFF)/nefyn_lsr_slow.spef
 	cp $(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef $(HANDOFF)/nefyn_lsr_typ.spef
@@ -69,7 +72,8 @@ handoff: finish gds
 # Picture of the routed layout for the run records and the README
 # It is a generated file, made by scripts/layout_picture.tcl.
 .PHONY: layout-picture
+LAYOUT_ODB ?= $(FLOW_RESULTS)/6_final.odb
 layout-picture:
-	ODB=$(abspath $(FLOW_RESULTS))/6_final.odb IMAGE=$(abspath runs/layout.png) \
+	ODB=$(abspath $(LAYOUT_ODB)) IMAGE=$(abspath runs/layout.png) \
 	  $(ORFS) run RUN_SCRIPT=$(abspath scripts/layout_picture.tcl) RUN_LOG_NAME_STEM=layout_picture > /dev/null
 	@grep "^layout_picture:" $(FLOW_LOGS)/layout_picture.log

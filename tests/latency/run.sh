@@ -23,6 +23,7 @@ while [ $# -gt 0 ]; do
         --netlist) netlist=$2; shift 2 ;;
         --phases) phases=$2; shift 2 ;;
         --samples) samples=$2; shift 2 ;;
+        --bench) here=$(cd "$2" && pwd) || exit 1; shift 2 ;;
         *) echo "LATENCY FAIL, unknown option $1"; exit 1 ;;
     esac
 done

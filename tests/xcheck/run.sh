@@ -4,7 +4,6 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 here="$root/tests/xcheck"
-build="$root/build/xcheck"
 kit="${FLOW_HOME:?FLOW_HOME is not set}/platforms/ihp-sg13g2/verilog"
 lib="$FLOW_HOME/platforms/ihp-sg13g2/lib"
 sram="${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
@@ -19,26 +18,42 @@ for tool in iverilog vvp yosys timeout python3; do
     command -v "$tool" > /dev/null || fail "$tool is not on PATH"
 done
 
+# Read the options
+# --sources names the folder that holds rtl/, for a patched copy of the sources.
+sources="$root"
+build="$root/build/xcheck"
+fault=""
+while [ $# -gt 0 ]; do
+    case "$1" in
+        --sources) sources=$(cd "$2" && pwd) || fail "no folder $2"; shift 2 ;;
+        --build) mkdir -p "$2" && build=$(cd "$2" && pwd); shift 2 ;;
+        --bench) here=$(cd "$2" && pwd) || fail "no folder $2"; shift 2 ;;
+        --fault) fault=1; shift ;;
+        *) fail "unknown option $1" ;;
+    esac
+done
+echo "xcheck: sources in $sources, bench in $here"
+
 # Pick the sources. The fault mode takes the reset off the readout's running
 # state in a copy of the RTL, which must fail.
-sources="$root"
 work="$build/run"
 phases=8
 runs=8
-if [ "${1:-}" = "--fault" ]; then
+if [ -n "$fault" ]; then
     work="$build/fault"
     runs=1
+    original="$sources"
     sources="$work"
     echo "xcheck: copying the RTL to $work and applying tests/cases/xcheck_no_reset.sed"
     rm -rf "$work"
     mkdir -p "$work"
-    cp -r "$root/rtl" "$work/rtl"
+    cp -r "$original/rtl" "$work/rtl"
     sed -i -f "$root/tests/cases/xcheck_no_reset.sed" "$work/rtl/readout.sv"
-    removed=$(diff "$root/rtl/readout.sv" "$work/rtl/readout.sv" | grep -c '^<' || true)
+    removed=$(diff "$original/rtl/readout.sv" "$work/rtl/readout.sv" | grep -c '^<' || true)
     if [ "$removed" != 1 ]; then
         fail "the fault case changed $removed lines of rtl/readout.sv instead of one"
     fi
-    diff "$root/rtl/readout.sv" "$work/rtl/readout.sv" || true
+    diff "$original/rtl/readout.sv" "$work/rtl/readout.sv" || true
 fi
 mkdir -p "$work"
 
