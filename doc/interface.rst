@@ -685,11 +685,12 @@ Requests that meet
        returns ``readout_done`` = 0 and ``clear_busy`` = 1 during the
        start-up clear, and a write to ``STATUS`` or ``IRQ_ENABLE`` takes
        effect at the edge that takes the request. A soft reset leaves the
-       register file running: a request taken at W + 1, the first edge of
-       the datapath reset, or at W + 17, the first edge after it, acts as at
-       any other time. A read returns ``STATUS.readout_done`` as it was before
-       the reset, and a clearing write clears it, since no readout can end
-       until the first frame completed after the reset has been read out.
+       register file running. The next request comes from a new frame, so at
+       10 MHz it is taken no earlier than about W + 77, during the start-up
+       clear, and it acts as at any other time. A read returns
+       ``STATUS.readout_done`` as it was before the reset, and a clearing
+       write clears it, since no readout can end until the first frame
+       completed after the reset has been read out.
    * - SPI write to ``X_OFFSET`` or ``Y_OFFSET`` and the dither update in the
        same cycle
      - The host write wins and the update is lost. In different cycles the

@@ -1086,3 +1086,43 @@ corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions,
 goals and record) sign the design off together with the scripts above. The
 targets are kept in ``signoff/nefyn_lsr.limits.toml``, and each timing
 exception carries a written reason.
+
+ECO 1
+-----
+
+Release 1.1 adds ``STATUS.readout_done``, ``IRQ_ENABLE[2]`` and the ``ID``
+value 0x4C535202 (*nefyn-lsr interface*, section Registers) as a functional
+ECO on the routed release 1.0 database. The sources of release 1.0 stay as
+they are, so that ``make`` still rebuilds that database. The change is kept as
+patches in ``eco/eco1``, for the RTL, the reference model, the testbench and
+the own checks' benches, which ``make eco1-sources`` applies to a copy under
+``build/eco1/src``. A patch that needs an offset or fuzz fails.
+
+The ECO is built in four steps:
+
+#. The patched copy is synthesized with the frozen synthesis settings.
+#. ``eco/eco1/cones.py`` flattens both synthesized netlists and simulates
+   each register's inputs on 65,536 random patterns at the registers, ports
+   and macros. A register whose data input differs, or that only the patched
+   netlist has, gets its fan-in cone copied. Cone nets whose patterns equal
+   those of a net of the frozen netlist are taken from the database instead,
+   unless the net is 1 or 0 in fewer than 64 patterns.
+#. ``eco/eco1/eco.tcl`` runs on a copy of the routed release 1.0 database.
+   It creates the cone cells, moves the changed registers' data pins onto
+   them and removes the gates of the old cones that drive nothing. Each new
+   cell is placed at the centre of the cells that it connects to and
+   legalized with every start cell locked. A new flip-flop becomes a scan
+   flip-flop on the clock leaf and reset net of the nearest register that
+   shares its clock and reset, and is stitched into the chain after that
+   register. Repair then acts only on the new cells and nets. The nets whose
+   pins changed or moved lose their wires and are routed again, antennas are
+   repaired and the rows are filled.
+#. The flow's final report step writes the database, netlist and GDS, and the
+   GDS gets its seal ring and fill as in release 1.0.
+
+The ECO has its own sign-off configuration, ``signoff/nefyn_lsr_eco1.toml``.
+It shares release 1.0's settings through ``signoff/nefyn_lsr.common.toml``
+and the locked limits, proves the ECO netlist against the resynthesized
+patched netlist, holds ports, pins, pin order, outline, placement and clock
+tree to the release 1.0 database apart from the two new flip-flops, and runs
+every rule of the kit's DRC deck. Its targets are derived in the ECO record.

@@ -77,7 +77,8 @@
       "+test=dco_sweep +seed=8",
       "+test=spi +seed=9",
       "+test=frame_length +seed=10",
-      "+test=dither +seed=11"
+      "+test=dither +seed=11",
+      "+test=readout_status +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

@@ -368,10 +368,14 @@ foreach {name master} $eco_cells {
 }
 
 # Repair the new paths, with every start cell and net held
+# New nets are estimated from placement and the others keep their extracted values.
 set start_insts [lmap inst [$block getInsts] {
   expr {[dict exists $cells_before [$inst getName]] ? $inst : [continue]}
 }]
 estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/start_$corner.spef
+}
 foreach inst $start_insts {
   $inst setDoNotTouch 1
 }
@@ -432,7 +436,27 @@ dict for {name cell} $cells_after {
   }
 }
 set gone [llength [lmap name [dict keys $cells_before] {expr {[dict exists $cells_after $name] ? [continue] : $name}}]]
-puts "eco1: $added cells added, $gone removed, $resized resized, $moved moved, [llength $rerouted] nets to route"
+puts "eco1: $added cells added, $gone removed, $resized resized, $moved moved, [llength $rerouted] changed nets to route"
+
+# Destroy the wires of the nets at macro and pad pins too
+# The router's patches at these off-grid pins read back from the database as
+# diagonal wires, which detailed_route refuses (DRT-1010), so these nets are routed
+# again from their guides.
+set pin_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [$master isPad]} {
+      odb::dbWire_destroy [$net getWire]
+      incr pin_nets
+      break
+    }
+  }
+}
+puts "eco1: $pin_nets nets at macro and pad pins to route again"
 global_route -end_incremental
 
 # Route the changed nets
