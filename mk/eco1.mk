@@ -75,10 +75,12 @@ ECO1_STEPS = mkdir -p $(ECO1_RESULTS) $(ECO1_LOGS); \
 	cp $(FLOW_RESULTS)/6_final.odb $(ECO1_RESULTS)/eco_start.odb; \
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO1_RESULTS)/eco_start.sdc; \
 	echo "eco1: applying ECO 1 to a copy of $(FLOW_RESULTS)/6_final.odb"; \
-	$(ECO1_ORFS) run RUN_SCRIPT=$(abspath eco/eco1/eco.tcl) RUN_LOG_NAME_STEM=eco1 \
-	  ECO_CONES=$(abspath $(ECO1_CONES)/cones.tcl) > /dev/null; \
-	grep "^eco1:" $(ECO1_LOGS)/eco1.log | grep -v "^eco1: placed\|^eco1: removed"; \
-	[ -f $(ECO1_RESULTS)/6_1_fill.odb ] || { tail -n 30 $(ECO1_LOGS)/eco1.log; exit 1; }; \
+	for step in start apply; do \
+	  $(ECO1_ORFS) run RUN_SCRIPT=$(abspath eco/eco1/eco.tcl) RUN_LOG_NAME_STEM=eco1_$$step ECO_STEP=$$step \
+	    ECO_CONES=$(abspath $(ECO1_CONES)/cones.tcl) > /dev/null || { tail -n 30 $(ECO1_LOGS)/eco1_$$step.log; exit 1; }; \
+	  grep "^eco1:" $(ECO1_LOGS)/eco1_$$step.log | grep -v "^eco1: placed\|^eco1: removed"; \
+	done; \
+	[ -f $(ECO1_RESULTS)/6_1_fill.odb ] || { tail -n 30 $(ECO1_LOGS)/eco1_apply.log; exit 1; }; \
 	echo "eco1: writing the final database, netlist and layout"; \
 	$(ECO1_ORFS) do-6_report do-gds > $(ECO1_LOGS)/eco1_finish.log 2>&1 \
 	  || { tail -n 30 $(ECO1_LOGS)/eco1_finish.log; exit 1; }; \

@@ -96,11 +96,21 @@ source $::env(ECO_CONES)
 set eco_touched [concat [lmap {name pin net} $eco_reconnects {set name}] $eco_registers]
 puts "eco1: cones $eco_summary"
 
-eco_extract start
-puts "eco1: start database"
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_touched before
+# Time the start database in a session of its own
+# extract_parasitics rewrites the wires in its own order and drops the router's
+# patches, which then read as minimum-area misses to the router, so the start
+# database is extracted by the step start alone and the ECO reads its parasitics.
+if {$::env(ECO_STEP) eq "start"} {
+  eco_extract start
+  puts "eco1: start database"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_touched before
+  exit
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/start_$corner.spef
+}
 
 # Record every cell and connection
 proc eco_snapshot {} {
@@ -436,27 +446,7 @@ dict for {name cell} $cells_after {
   }
 }
 set gone [llength [lmap name [dict keys $cells_before] {expr {[dict exists $cells_after $name] ? [continue] : $name}}]]
-puts "eco1: $added cells added, $gone removed, $resized resized, $moved moved, [llength $rerouted] changed nets to route"
-
-# Destroy the wires of the nets at macro and pad pins too
-# The router's patches at these off-grid pins read back from the database as
-# diagonal wires, which detailed_route refuses (DRT-1010), so these nets are routed
-# again from their guides.
-set pin_nets 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$master isBlock] || [$master isPad]} {
-      odb::dbWire_destroy [$net getWire]
-      incr pin_nets
-      break
-    }
-  }
-}
-puts "eco1: $pin_nets nets at macro and pad pins to route again"
+puts "eco1: $added cells added, $gone removed, $resized resized, $moved moved, [llength $rerouted] nets to route"
 global_route -end_incremental
 
 # Route the changed nets
