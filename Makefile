@@ -55,7 +55,7 @@ early: place
 # and the placed checks start once place has passed.
 # Release 1.0's bench runs on its frozen sources, and mutants and coverage on ECO 1's
 # patched copy, which is the design that changes.
-CI_SOURCE_CHECKS = bench eco1-function latency latency-fault-check xcheck xcheck-fault-check \
+CI_SOURCE_CHECKS = bench eco1-function eco1-sources-fault-check latency latency-fault-check xcheck xcheck-fault-check \
 	mutant-proofs mutant-proofs-fault-check sum-bound-fault-check
 CI_PLACED_CHECKS = early check-floorplan check-floorplan-bad utilization utilization-fault-check layers-placed \
 	pads-fault-check

@@ -9,18 +9,23 @@ ECO1_PATCHES = eco/eco1/rtl.patch eco/eco1/model.patch eco/eco1/bench.patch eco/
 
 # Copy the frozen sources and apply the patches
 # A patch that needs fuzz or an offset fails, so that a patch written against other
-# sources is never applied by approximation.
+# sources is never applied by approximation. The copy is replaced only when its
+# content changed, so that a run reading it meanwhile is not disturbed.
 eco1-sources:
-	@rm -rf $(ECO1_SRC)
-	@mkdir -p $(ECO1_SRC)
-	@mkdir -p $(ECO1_SRC)/tests
-	@cp -r rtl model tb $(ECO1_SRC)/
-	@cp -r tests/xcheck tests/latency $(ECO1_SRC)/tests/
+	@rm -rf $(ECO1_SRC).new
+	@mkdir -p $(ECO1_SRC).new/tests $(ECO1_SRC)
+	@cp -r rtl model tb $(ECO1_SRC).new/
+	@cp -r tests/xcheck tests/latency $(ECO1_SRC).new/tests/
 	@for patch in $(ECO1_PATCHES); do \
 	  echo "eco1: applying $$patch"; \
-	  out=$$(patch -d $(ECO1_SRC) -p1 --fuzz=0 --no-backup-if-mismatch --reject-file=- < $$patch) || { echo "$$out"; exit 1; }; \
+	  out=$$(patch -d $(ECO1_SRC).new -p1 --fuzz=0 --no-backup-if-mismatch --reject-file=- < $$patch) || { echo "$$out"; exit 1; }; \
 	  if echo "$$out" | grep -q "offset\|fuzz"; then echo "$$out"; echo "eco1: $$patch does not apply exactly"; exit 1; fi; \
 	done
+	@if diff -rq $(ECO1_SRC).new $(ECO1_SRC) > /dev/null 2>&1; then \
+	  rm -rf $(ECO1_SRC).new; \
+	else \
+	  rm -rf $(ECO1_SRC) && mv $(ECO1_SRC).new $(ECO1_SRC); \
+	fi
 	@echo "eco1: patched sources in $(ECO1_SRC)"
 
 # Lock, design and bench checks on the patched sources
@@ -84,6 +89,7 @@ ECO1_STEPS = mkdir -p $(ECO1_RESULTS) $(ECO1_LOGS); \
 	echo "eco1: writing the final database, netlist and layout"; \
 	$(ECO1_ORFS) do-6_report do-gds > $(ECO1_LOGS)/eco1_finish.log 2>&1 \
 	  || { tail -n 30 $(ECO1_LOGS)/eco1_finish.log; exit 1; }; \
+	cp $(ECO1_RESULTS)/6_1_fill.sdc $(ECO1_RESULTS)/6_final.sdc; \
 	ln -f $(ECO1_RESULTS)/6_final.odb $(ECO1_ODB)
 
 eco1: finish eco1-cones
@@ -139,3 +145,14 @@ eco1-release:
 	  $(MAKE) --no-print-directory $$step $(ECO1_RELEASE_VARS) || status=1; \
 	done; \
 	exit $$status
+
+# The patches must not apply with an offset: the RTL patch with its hunks moved fails
+.PHONY: eco1-sources-fault-check
+eco1-sources-fault-check:
+	@if $(MAKE) --no-print-directory eco1-sources ECO1_SRC=$(ECO1)/src_fault \
+	    ECO1_PATCHES=tests/cases/eco1_rtl_shifted.patch > $(ECO1)/sources_fault.log 2>&1; then \
+	  echo "eco1: the shifted patch was applied, but it must fail"; exit 1; \
+	fi
+	@grep "does not apply exactly" $(ECO1)/sources_fault.log
+	@rm -rf $(ECO1)/src_fault $(ECO1)/src_fault.new
+	@echo "eco1: the patch step rejects a patch that needs an offset"
