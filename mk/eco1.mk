@@ -96,8 +96,10 @@ eco1: finish eco1-cones
 	$(call stage_run,eco1,$(ECO1_STEPS))
 
 # Seal ring and fill on the ECO layout
+# Fill boxes keep the kit's filler space of 0.42 um, which the extra DRC rules check.
 eco1-gds: eco1
-	@$(MAKE) --no-print-directory gds IN=$(ECO1_RESULTS)/6_final.gds OUT=$(ECO1_RESULTS)/nefyn_lsr.gds
+	@$(MAKE) --no-print-directory gds IN=$(ECO1_RESULTS)/6_final.gds OUT=$(ECO1_RESULTS)/nefyn_lsr.gds \
+	  GDS_OPTIONS="--fill-space 0.42"
 
 # Sign-off of ECO 1, and the kit's extra DRC rules on release 1.0's GDS
 ECO1_SIGNOFF = $(BUILD)/signoff/eco1

@@ -216,6 +216,9 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--top", default="nefyn_lsr")
     parser.add_argument("--threads", type=int, default=3)
+    parser.add_argument("--fill-space", type=float,
+                        help="least space between fill boxes of one layer in um, for the kit's filler "
+                             "rules (M2Fil.b and the like); a pass with a closer pitch is widened")
     arguments = parser.parse_args()
     start = time.time()
 
@@ -281,10 +284,15 @@ def main():
             drawn.unselect_cells(list(owners[name]))
         keepouts = [(drawn, spacing), (blocks[name], spacing), (trans, trans_spacing),
                     ((number, 23), 0), ((number, 24), spacing), (no_metal_fill, 0)]
-        pitch = spec["passes"][0][1]
+        passes = spec["passes"]
+        if arguments.fill_space is not None:
+            passes = [(size, tuple(max(pitch, round(extent + arguments.fill_space, 3))
+                                   for pitch, extent in zip(pitch, size)), offset)
+                      for size, pitch, offset in passes]
+        pitch = passes[0][1]
         origin = (0, rows_y) if spec.get("rows") else (0, 0)
         room = free_room(layout, top, frames["metal"], keepouts, pitch, origin, arguments.threads)
-        fill = place_fill(layout, room, layout.layer(number, 22), spec["passes"], origin)
+        fill = place_fill(layout, room, layout.layer(number, 22), passes, origin)
         top.shapes(layout.layer(number, 22)).insert(fill)
         log(f"{name} fill {fill.count()} boxes, {fill.area() * layout.dbu ** 2 / 1e6:.3f} mm2 "
             f"({time.time() - start:.0f} s)")

@@ -159,6 +159,7 @@ proc eco_net {reference} {
       if {$net eq "NULL"} {
         error "eco1: $name drives no net"
       }
+      dict set ::reused_nets [$net getName] 1
       return $net
     }
   }
@@ -166,6 +167,7 @@ proc eco_net {reference} {
 }
 
 # Create the new cells and connect them
+set reused_nets {}
 foreach {name master} $eco_cells {
   if {[$block findInst $name] ne "NULL"} {
     error "eco1: $name is in the database already"
@@ -280,10 +282,22 @@ if {[llength $unplaced] > 0} {
   error "eco1: [llength $unplaced] new cells connect to nothing placed"
 }
 
-# Hang each new register on the clock leaf and reset net of its nearest peer
-# Peers share the register's clock and reset in the patched netlist. One of the same
-# unit is taken where there is one.
-proc nearest_peer {inst peers} {
+# Hang each new register on the clock leaf, reset and scan enable nets of its nearest peers
+# Peers share the register's clock and reset in the patched netlist. For each pin the
+# nearest peer is taken whose net on that pin has a load to spare under the fanout
+# limit, one of the same unit where there is one, so that no leaf buffer or control
+# tree buffer goes over the limit.
+set max_fanout 8
+proc net_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+proc nearest_peer {inst peers {pin ""}} {
   lassign [$inst getLocation] x y
   set unit [file dirname [$inst getName]]
   set best ""
@@ -297,6 +311,12 @@ proc nearest_peer {inst peers} {
       if {$peer eq "NULL"} {
         continue
       }
+      if {$pin ne ""} {
+        set net [[$peer findITerm $pin] getNet]
+        if {$net eq "NULL" || [net_loads $net] >= $::max_fanout} {
+          continue
+        }
+      }
       lassign [$peer getLocation] px py
       set distance [expr {abs($px - $x) + abs($py - $y)}]
       if {$best eq "" || $distance < $best_distance} {
@@ -308,15 +328,16 @@ proc nearest_peer {inst peers} {
       return $best
     }
   }
-  error "eco1: no peer of [$inst getName] is in the database"
+  error "eco1: no peer of [$inst getName] is in the database with room on [expr {$pin eq "" ? "any pin" : $pin}]"
 }
 foreach name $eco_registers {
   set inst [$block findInst $name]
-  set peer [nearest_peer $inst [dict get $eco_peers $name]]
   foreach pin {CLK RESET_B} {
-    [$inst findITerm $pin] connect [[$peer findITerm $pin] getNet]
+    set peer [nearest_peer $inst [dict get $eco_peers $name] $pin]
+    set net [[$peer findITerm $pin] getNet]
+    [$inst findITerm $pin] connect $net
+    puts "eco1: $name $pin on net [$net getName] of [$peer getName], now [net_loads $net] loads"
   }
-  puts "eco1: $name on clock net [[[$peer findITerm CLK] getNet] getName] of [$peer getName]"
 }
 
 # Stitch each new register into the chain after its nearest peer
@@ -354,9 +375,69 @@ foreach name $eco_registers {
   set chain_net [$successor getNet]
   $successor disconnect
   [$inst findITerm SCD] connect $chain_net
-  [$inst findITerm SCE] connect [[$peer findITerm SCE] getNet]
   $successor connect [[$inst findITerm Q] getNet]
   puts "eco1: $name stitched between [$peer getName] and [[$successor getInst] getName]"
+  set peer [nearest_peer $inst [dict get $eco_peers $name] SCE]
+  set net [[$peer findITerm SCE] getNet]
+  [$inst findITerm SCE] connect $net
+  puts "eco1: $name SCE on net [$net getName] of [$peer getName], now [net_loads $net] loads"
+}
+
+# Buffer the reused nets that the new loads take over the fanout limit
+# The buffer takes the new loads, and as many of the old ones as the net must give
+# up, those nearest to the new loads first. Repair cannot do this, because it does not
+# move a load of a held cell.
+set buffered 0
+foreach name [dict keys $reused_nets] {
+  set net [$block findNet $name]
+  set excess [expr {[net_loads $net] - $max_fanout}]
+  if {$excess <= 0} {
+    continue
+  }
+  set new_loads {}
+  set old_loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[dict exists $cells_before [[$iterm getInst] getName]]} {
+      lappend old_loads $iterm
+    } else {
+      lappend new_loads $iterm
+    }
+  }
+  set centre_x 0
+  set centre_y 0
+  foreach iterm $new_loads {
+    lassign [[$iterm getInst] getLocation] x y
+    set centre_x [expr {$centre_x + $x / [llength $new_loads]}]
+    set centre_y [expr {$centre_y + $y / [llength $new_loads]}]
+  }
+  set old_loads [lsort -integer -index 0 [lmap iterm $old_loads {
+    lassign [[$iterm getInst] getLocation] x y
+    list [expr {abs($x - $centre_x) + abs($y - $centre_y)}] $iterm
+  }]]
+  set moved $new_loads
+  set keep [expr {$max_fanout - 1}]
+  foreach pair [lrange $old_loads 0 [expr {[llength $old_loads] - $keep - 1}]] {
+    lappend moved [lindex $pair 1]
+  }
+  if {[llength $moved] > $max_fanout} {
+    error "eco1: $name needs more than one buffer for [llength $moved] loads"
+  }
+  incr buffered
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] "eco1_fanout_$buffered"]
+  set output [odb::dbNet_create $block "eco1_fanout_net_$buffered"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  $buffer setLocation $centre_x $centre_y
+  $buffer setPlacementStatus PLACED
+  lappend eco_cells "eco1_fanout_$buffered" sg13g2_buf_2
+  puts "eco1: $name buffered, [llength $moved] of its loads moved to [$buffer getName]"
 }
 
 # Legalize the new cells with every start cell locked
