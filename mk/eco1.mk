@@ -151,6 +151,7 @@ eco1-release:
 # The patches must not apply with an offset: the RTL patch with its hunks moved fails
 .PHONY: eco1-sources-fault-check
 eco1-sources-fault-check:
+	@mkdir -p $(ECO1)
 	@if $(MAKE) --no-print-directory eco1-sources ECO1_SRC=$(ECO1)/src_fault \
 	    ECO1_PATCHES=tests/cases/eco1_rtl_shifted.patch > $(ECO1)/sources_fault.log 2>&1; then \
 	  echo "eco1: the shifted patch was applied, but it must fail"; exit 1; \
