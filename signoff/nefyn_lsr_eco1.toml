@@ -41,3 +41,19 @@ reason = "the two flip-flops of STATUS.readout_done and IRQ_ENABLE[2] are new, e
 # Every rule of the kit's DRC deck
 [decks]
 extra_rules = true
+
+# ECO 1's own targets, derived in the ECO record: the patch synthesizes to 89 cone
+# cells and 2 flip-flops, the stage may add up to twice that for buffers and repair,
+# and it removes only the 85 gates of the replaced cones
+[[goal]]
+figure = "cells_added"
+max = 182
+[[goal]]
+figure = "cells_removed"
+max = 85
+[[goal]]
+figure = "cells_moved"
+max = 0
+[[goal]]
+figure = "cells_resized"
+max = 0
