@@ -19,11 +19,12 @@ OWN_CHECKS = scan-shift scan-shift-fault-check xcheck xcheck-fault-check latency
 # Rebuild release 1.0 to the finished GDS and sign it off with every own check and its
 # hand-off views, apply ECO 1 and sign it off, run every own check on the ECO database,
 # and write release 1.1's hand-off views, pad list, bus plan and layout picture
-# The ECO is applied and signed off while release 1.0's sign-off runs. Each step runs
-# even when an earlier one fails, and the target fails at the end.
+# The ECO is applied and signed off while release 1.0's sign-off and the kit's extra
+# DRC rules on release 1.0's GDS run. Each step runs even when an earlier one fails,
+# and the target fails at the end.
 signoff: finish gds
 	@status=0; \
-	$(MAKE) --no-print-directory -k -j 2 signoff-run eco1-signoff || status=1; \
+	$(MAKE) --no-print-directory -k -j 3 signoff-run eco1-signoff eco1-drc-release1 || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory eco1-own-checks || status=1; \

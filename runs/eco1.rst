@@ -57,19 +57,38 @@ and times the touched paths. The second applies the cones:
 .. code-block:: text
 
     eco1: 85 gates of the replaced cones removed
-    eco1: u_core/u_regs/irq_enable\[2\]$_DFFE_PN0P_ on clock net clknet_leaf_5_clk_tap_14_out of u_core/u_regs/irq_enable\[0\]$_DFFE_PN0P_
-    eco1: u_core/u_regs/status_readout_done$_DFF_PN0_ on clock net clknet_leaf_4_clk_tap_14_out of u_core/u_regs/status_overrun$_DFF_PN0_
+    eco1: u_core/u_regs/irq_enable\[2\]$_DFFE_PN0P_ CLK on net clknet_4_14_0_clk_tap_15_out of u_core/u_regs/x_offset\[10\]$_DFFE_PN0P_, now 7 loads
+    eco1: u_core/u_regs/irq_enable\[2\]$_DFFE_PN0P_ RESET_B on net control_net_695 of u_core/u_regs/read_data\[30\]$_DFFE_PN0P_, now 5 loads
+    eco1: u_core/u_regs/status_readout_done$_DFF_PN0_ CLK on net clknet_4_14_0_clk_tap_15_out of u_core/u_regs/x_offset\[7\]$_DFFE_PN0P_, now 8 loads
+    eco1: u_core/u_regs/status_readout_done$_DFF_PN0_ RESET_B on net control_net_695 of u_core/u_regs/read_data\[30\]$_DFFE_PN0P_, now 6 loads
     eco1: u_core/u_regs/irq_enable\[2\]$_DFFE_PN0P_ stitched between u_core/u_regs/irq_enable\[0\]$_DFFE_PN0P_ and u_core/u_regs/status_frame_done$_DFF_PN0_
     eco1: u_core/u_regs/status_readout_done$_DFF_PN0_ stitched between u_core/u_regs/status_overrun$_DFF_PN0_ and u_core/u_regs/irq_enable\[0\]$_DFFE_PN0P_
-    eco1: 91 cells added, 85 removed, 0 resized, 0 moved, 235 nets to route
+    eco1: u_core/u_regs/_0420_ buffered, 4 of its loads moved to eco1_fanout_1
+    eco1: u_core/u_regs/_0486_ buffered, 2 of its loads moved to eco1_fanout_2
+    eco1: 93 cells added, 85 removed, 0 resized, 0 moved, 235 nets to route
 
-The 91 new cells lie between x = 814 and 1,000 um and y = 2,272 and 2,355 um,
-in the register file's region. Legalization with every start cell locked moved
-them by 12.2 um at most. Repair found nothing to do: ``repair_design`` left
-every new net as it was, and the touched paths kept more than the 0.2 ns setup
-and 0.05 ns hold margins at which the script repairs timing. Both new
-flip-flops went into chain 2, which now has 790 flip-flops against 789, 789
-and 788 in the others.
+The 85 removed gates are all in ``u_core/u_regs``, and each is listed in the
+stage's log. The 93 new cells lie between x = 699 and 1,000 um and y = 2,113
+and 2,366 um, in the register file's region, and legalization with every start
+cell locked moved them by 12.2 um at most. Both new flip-flops went into chain
+2, which now has 790 flip-flops against 789, 789 and 788 in the others.
+Repair found nothing to do: ``repair_design`` left every new net as it was,
+and the touched paths kept more than the 0.2 ns setup and 0.05 ns hold margins
+at which the script repairs timing.
+
+The first sign-off of the ECO failed its electrical check on fanout, with 6
+pins over the limit of 8 in both modes at every corner::
+
+    fail fanout/func/slow_1p08V_125C: 6 pins over; worst u_core/u_regs/_1835_/Y 11 (at most 8), clkbuf_leaf_4_clk_tap_14_out/X 9 (at most 8)
+
+The new flip-flops had taken the clock leaf, reset and scan enable nets of
+their nearest peers, which already drove 8 loads, and two reused nets had
+gone over the limit with their new loads. Repair could not buffer those nets,
+because every start cell is held and it does not move a held cell's pin. The
+stage now takes the nearest peer whose net on each pin has a load to spare,
+and buffers each reused net that goes over the limit itself, moving the new
+loads and the nearest old ones to the buffer. That added the two
+``eco1_fanout`` buffers above.
 
 The first attempt extracted the start database in the same session, as the
 release flow's repair stage does before it routes every net again. The router
@@ -83,9 +102,8 @@ a session of its own and only the 235 nets whose pins changed destroyed, the
 router reached 0 markers in four passes, and the antenna check found 0
 violations.
 
-Timing of the touched paths, from the extracted start database, the placed
-ECO (start parasitics with new nets estimated) and the extracted ECO database,
-in ns. Setup is at the slow corner and hold at the fast one, with the flow's
+Timing of the touched paths, from the extracted start database and the
+extracted ECO database, in ns. Setup is at the slow corner and hold at the fast one, with the flow's
 constraints:
 
 .. list-table::
@@ -98,39 +116,39 @@ constraints:
      - hold after
    * - ``irq``
      - 9.988
-     - 9.560
+     - 9.346
      - 0.328
-     - 0.365
+     - 0.369
    * - ``read_data[0]``
      - 7.435
-     - 7.310
+     - 7.269
      - 0.251
-     - 0.330
+     - 0.328
    * - ``read_data[1]``
      - 8.059
-     - 7.541
+     - 7.526
      - 0.264
-     - 0.309
+     - 0.315
    * - ``read_data[2]``
      - 7.511
-     - 7.089
+     - 7.134
      - 0.282
-     - 0.332
+     - 0.324
    * - ``read_data[3]``
      - 7.422
-     - 7.006
+     - 6.990
      - 0.255
-     - 0.278
+     - 0.276
    * - ``irq_enable[2]`` (new)
      - none
-     - 8.698
+     - 8.637
      - none
-     - 0.202
+     - 0.094
    * - ``status_readout_done`` (new)
      - none
-     - 7.120
+     - 6.927
      - none
-     - 0.426
+     - 0.336
 
 The whole chip's worst slacks in the flow's constraints are the same before and
 after (setup -3.436 and -3.433 ns on the pixel outputs, which the flow times
