@@ -1112,13 +1112,18 @@ The ECO is built in four steps:
    them and removes the gates of the old cones that drive nothing. Each new
    cell is placed at the centre of the cells that it connects to and
    legalized with every start cell locked. A new flip-flop becomes a scan
-   flip-flop on the clock leaf and reset net of the nearest register that
-   shares its clock and reset, and is stitched into the chain after that
-   register. Repair then acts only on the new cells and nets. The nets whose
+   flip-flop. Its clock, reset and scan enable pins go to the nets of the
+   nearest registers that share its clock and reset and whose nets have a
+   load to spare under the fanout limit of 8, so it hangs on an existing leaf
+   of the ``clk`` tree, and it is stitched into the chain after its nearest
+   peer. A reused net that the new loads take over the limit gets a buffer
+   for them. Repair then acts only on the new cells and nets. The nets whose
    pins changed or moved lose their wires and are routed again, antennas are
-   repaired and the rows are filled.
+   repaired and the rows are filled. The start database is extracted and timed
+   in a session of its own, because extraction rewrites the stored wires.
 #. The flow's final report step writes the database, netlist and GDS, and the
-   GDS gets its seal ring and fill as in release 1.0.
+   GDS gets its seal ring and fill as in release 1.0, with 0.42 um between fill
+   boxes for the kit's filler rules.
 
 The ECO has its own sign-off configuration, ``signoff/nefyn_lsr_eco1.toml``.
 It shares release 1.0's settings through ``signoff/nefyn_lsr.common.toml``

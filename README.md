@@ -99,15 +99,19 @@ for `make model` the Debian package `rumur`.
 
 | command | what it does |
 |---|---|
-| `.ci/run` | everything that CI runs (`make ci`): function checks with mutants and coverage, latency and reset simulations, mutant proofs and the sum bound, each with its fault case, the flow to placement, early sign-off, and the floorplan, utilization, layer and pad checks on the placed design |
+| `.ci/run` | everything that CI runs (`make ci`): release 1.0's bench, ECO 1's patch step with its fault case and its function checks with mutants and coverage, latency and reset simulations, mutant proofs and the sum bound, each with its fault case, the flow to placement, early sign-off, and the floorplan, utilization, layer and pad checks on the placed design |
 | `make bench`, `make function` | `signoff run --only lock,design,bench`, and the same with mutants and coverage |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish`, `gds` | flow stages under `build/flow`: `eco` repairs slew, load and hold on the extracted routed layout and routes again; `gds` adds seal ring and fill |
-| `make signoff` | everything from a clean checkout to GDS, `signoff run` in full with `--record`, every own check, the hand-off views, the pad list, the bus plan and the layout picture |
+| `make signoff` | everything from a clean checkout: release 1.0 to GDS with `signoff run` in full with `--record`, every own check and its hand-off views; ECO 1 applied, signed off and checked; release 1.1's hand-off views, pad list, bus plan and layout picture |
 | `make handoff` | GDS, LEF, Liberty for each corner, netlists, SPEF and resolved SDC under `build/handoff` |
 | `make pads`, `make bus-plan` | pad list and bond diagram, and the bus plan's tables, from the routed database |
 | `make scan-shift`, `latency-netlist`, `clock-tree`, `utilization`, `current-density`, `xcheck`, `check-floorplan`, `layers`, `mutant-proofs`, `antenna-strict` | the own checks; each `-fault-check` target must see its bad input fail |
 | `make adopt-stamps` | stamp the stages of an existing build made from these sources, so that they are kept; a stage is redone when the content of its inputs changes |
 | `make model` | Murphi models, outside CI (`model-fault` must fail) |
+| `make eco1-sources`, `eco1-bench`, `eco1-function` | ECO 1's patches from `eco/eco1` applied to a copy under `build/eco1/src`, and its lock, design, bench, mutant and coverage checks |
+| `make eco1-synth`, `eco1-cones`, `eco1`, `eco1-gds` | the patched copy synthesized with the frozen settings, the changed registers and their cones, the ECO stage on release 1.0's routed database, and its GDS with seal ring and fill |
+| `make eco1-signoff`, `eco1-own-checks`, `eco1-release` | `signoff run` of `signoff/nefyn_lsr_eco1.toml` with `--record`, every own check on the ECO database, and release 1.1's hand-off views, pad list, bus plan and layout picture |
+| `make eco1-drc-release1` | the kit's extra DRC rules on release 1.0's GDS, recorded |
 
 `build/` is meant to be a link to a folder outside the checkout; every result
 is rebuilt from the committed files.
@@ -122,3 +126,4 @@ is rebuilt from the committed files.
 - `doc/design_review.rst`: the design review and the test or run that covers each finding
 - `doc/gds_finishing.rst`: seal ring and fill
 - `runs/index.rst`: the table of runs and their records
+- `runs/eco1.rst`: ECO 1, its stage, sign-off and own checks
