@@ -5,9 +5,9 @@ ECO 1 and release 1.1
 ECO 1 adds ``STATUS.readout_done``, ``IRQ_ENABLE[2]`` and the ``ID`` value
 0x4C535202 to the routed release 1.0 database, as given in *nefyn-lsr plan*,
 section ECO 1. This record covers the patch, the ECO stage, its sign-off and
-the own checks on the ECO database. The figures come from a build of commit
-``01ab28b`` onwards in a kept ``build/`` at 8 threads, whose release 1.0
-database was rebuilt from the frozen sources in the same session. The release
+the own checks on the ECO database. The figures come from a kept ``build/`` at 8 threads, made from the
+sources of the commit that adds this record, in which release 1.0's database
+was rebuilt from the frozen sources first. The release
 1.1 run from a clean checkout has not been made yet.
 
 The patch
@@ -153,3 +153,170 @@ constraints:
 The whole chip's worst slacks in the flow's constraints are the same before and
 after (setup -3.436 and -3.433 ns on the pixel outputs, which the flow times
 into the full board load as in release 1.0; hold +0.050 and +0.052 ns).
+
+Sign-off of ECO 1
+=================
+
+``signoff run signoff/nefyn_lsr_eco1.toml --record`` (``build/signoff/eco1``,
+second run, on the ECO database with the fanout repair) ended::
+
+    SIGNOFF FAIL nefyn_lsr_eco1 (not signed off): 29 passed; failed: routing; not applicable: rebuilt, levels, faults, record
+
+The one failure is the ``top_layer`` item, which counts the 60 ports on their
+bond pads in TopMetal2 as in release 1.0. Its ``tool:`` row,
+``nefyn_lsr_eco1:routing:top_layer``, was added to ``signoff/pending`` while
+the run went on, and the run had read the list before. A run of
+``--only routing`` afterwards (``build/signoff/eco1_routing``) takes the row::
+
+    SIGNOFF PARTIAL nefyn_lsr_eco1 (not signed off): 0 passed; open: routing; ...
+
+So the full run gives SIGNOFF OPEN with only that row once the list holds it.
+A third full run was started on the same database after the row was added.
+``make layers`` stands in for the item and passes on the ECO database with 0
+wire segments, vias, patches, cell pins or ports above Metal5 on signal and
+clock nets, and all 60 port nets reaching above Metal5 only as pins on their
+bond pads.
+
+The first run, before the fanout repair, failed ``electrical`` on fanout as
+described above and was stopped during its DRC.
+
+.. code-block:: text
+
+    PASS  frozen       7 of 7 items passed
+            note: placement: frozen.except allows 85 changes
+            note: clock_tree: frozen.except allows 2 changes
+    PASS  equiv        6 of 6 items passed
+            note: compared only with scan_en = 0
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  drc          3 of 3 items passed
+            note: not counted: 977 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+    PASS  goals        6 of 6 items passed
+
+The ECO's figures against release 1.0's record in ``runs/signoff.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - ECO 1
+   * - setup slack, func, slow / typical / fast (ns)
+     - +1.153 / +1.265 / +1.301
+     - +1.153 / +1.265 / +1.302
+   * - hold slack, func, slow / typical / fast (ns)
+     - +0.238 / +0.136 / +0.050
+     - +0.245 / +0.141 / +0.052
+   * - setup slack, shift, slow (ns)
+     - +5.367
+     - +5.357
+   * - hold slack, shift, fast (ns)
+     - +0.050
+     - +0.052
+   * - cell area (um2)
+     - 593,512
+     - 593,713
+   * - wire length (um)
+     - 2,693,934
+     - 2,700,012
+   * - power on the workload (mW)
+     - 68.56
+     - 68.56
+   * - static IR drop, VDD
+     - 0.389%
+     - 0.389%
+   * - DRC markers
+     - 0 (main deck and density)
+     - 0 (every rule of the kit)
+   * - LVS
+     - 26 of 26
+     - 26 of 26
+
+The frozen check's figures are 93 cells added, 85 removed, 0 resized, 0
+moved and 619 nets rerouted, 384 more than the 235 whose wires the stage
+destroyed. Which of the router's changes the other 384 come from was not
+traced.
+
+The ECO's goals are derived from the patch. Its own synthesized cells are 91,
+the 89 cone cells and the two flip-flops, so at most 182 cells may be added
+for buffers and repair. It may remove only the 85 gates of the replaced
+cones, which the stage's log lists and ``[frozen]`` names, and it may move or
+resize no start cell. All four hold.
+
+Mutants and coverage on the patched design: 29 of 30 and 19 of 20 mutants
+caught, 100% of lines and branches. The survivors are 30, the drain buffer
+select in ``readout.sv`` line 95, and 105, ``done_buffer`` inverted in
+``frame_control.sv`` line 72. They are the same mutations as release 1.0's
+survivors 30 and 104, in files that the patch leaves as they are, and
+``make mutant-proofs`` proves both. Thirteen of the 50 mutants fall in the
+register file and the sharpness unit, which the patch changes, and all are
+caught, two of them on changed lines (the ``IRQ_ENABLE`` write and the
+overrun term of ``irq``). None lies on the ``readout_done`` set or clear
+itself, so the draw does not measure the new run directly.
+
+The kit's extra DRC rules on release 1.0
+========================================
+
+``make eco1-drc-release1`` ran the same DRC on release 1.0's GDS
+(``build/signoff/drc_extra_release1``)::
+
+    FAIL  drc          3 of 4 items passed, 4039 s
+            fail rule/M2Fil.b: 94416 of 'Min. Metal2:filler space = 0.42' at (1267.50, 1828.40) in nefyn_lsr, (3268.50, 1828.40) in nefyn_lsr, (577.50, 1828.40) in nefyn_lsr and 94413 more
+
+Release 1.0's second Metal2 fill pass has 2 x 1 um boxes at a pitch of 1.4 um,
+so they stand 0.40 um apart, under the filler space of 0.42 um that only the
+extra rules check. The ECO's GDS is filled with ``--fill-space 0.42``, which
+widens that pitch to 1.42 um, and has no M2Fil.b marker. Release 1.0's GDS
+stays as its frozen scripts make it. Both runs also report the 977 Pad.fR
+markers, a recommended exit length of 7 um for metal leaving a bond pad,
+where the bond pad meets its I/O cell, and count none of them, because both
+cells are the kit's black boxes. The ECO keeps release 1.0's pins, so the bond
+pads stay where they are.
+
+Own checks on the ECO database
+==============================
+
+``make eco1-own-checks`` ran every own check on the ECO database and the
+patched sources, each with its bad input. All passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift
+     - 789, 789, 790 and 788 flip-flops, 0 mismatches; both fault cases fail
+   * - four-state reset simulation
+     - 8 phases, no unknown value; the fault case fails on the readout's running state
+   * - latency on the ECO netlist
+     - 10.929 cycles, 11 edges, as release 1.0
+   * - clock tree
+     - insertion 3.250 / 2.073 / 1.416 ns, skew 0.387 / 0.221 / 0.152 ns (slow, typical, fast); pixel output registers 0.039 ns apart at the slow corner
+   * - utilization
+     - 53.01% routed, counting macros
+   * - current density
+     - worst 18.9% of the DC limit, Metal1 (VDD)
+   * - floorplan
+     - 62 rules passed
+   * - layers
+     - 0 signal or clock wire above Metal5
+   * - antenna ratios without the diode credit
+     - 0 markers in 31 rules
+
+What was not run
+================
+
+The release 1.1 run, ``make signoff`` from a clean checkout with ``build/``
+empty, has not been made. The figures above come from a kept build, in which
+release 1.0's database was rebuilt from the frozen sources and neither
+release 1.0's full sign-off nor its own checks were run again. The hand-off
+views, pad list, bus plan and layout picture of release 1.1 (``make
+eco1-release``) were not written. The 33,809-edge arm of the
+``readout_done`` set edge, which comes with a falling ``pix_clk`` at frame
+done, did not occur in the bench's frames.
+
+CI on a clean clone, with the other runs of this record beside it on the same
+machine, took 1,389 s, against 929 s for release 1.0's CI without load; its
+longest part was ECO 1's function checks at 1,291 s. In that run the
+four-state check's fault case timed out after its former 12 s limit, which is
+now 60 s.

@@ -15,3 +15,19 @@ nefyn_lsr,setup_slack_ns,1.15316
 nefyn_lsr,synth_cells,32612
 nefyn_lsr,timed_endpoints,20257
 nefyn_lsr,wire_length_um,2.69393e+06
+nefyn_lsr_eco1,bench_cycles,141771
+nefyn_lsr_eco1,bench_cycles_per_sample,2
+nefyn_lsr_eco1,cell_area_um2,593713
+nefyn_lsr_eco1,core_area_um2,8.59304e+06
+nefyn_lsr_eco1,die_area_um2,1.33663e+07
+nefyn_lsr_eco1,excepted_endpoints,900
+nefyn_lsr_eco1,exceptions,23
+nefyn_lsr_eco1,hold_slack_ns,0.051509
+nefyn_lsr_eco1,max_delays_ns,11.765
+nefyn_lsr_eco1,multicycles,1
+nefyn_lsr_eco1,period_ns,11.765
+nefyn_lsr_eco1,power_mw,68.5632
+nefyn_lsr_eco1,setup_slack_ns,1.1534
+nefyn_lsr_eco1,synth_cells,32528
+nefyn_lsr_eco1,timed_endpoints,20269
+nefyn_lsr_eco1,wire_length_um,2.70001e+06

@@ -109,17 +109,20 @@ if grep -v "sorry: ifnone with an edge-sensitive path\|sorry: constant selects i
     fail "the build reported an unexpected error or unsupported construct"
 fi
 
-# Run the bench at adc_dco phases spread over one period, each run at most 12 s
+# Run the bench at adc_dco phases spread over one period
+# A run took about 6 s in CI. The limit of 60 s only catches a hang, because the
+# fault case prints tens of thousands of errors and took over 12 s on a loaded machine.
+limit=60
 failed=0
 for ((phase = 0; phase < runs; phase++)); do
     echo "xcheck: running phase $phase of $phases"
     log="$work/sim_$phase.log"
     status=0
-    timeout 12 vvp -n "$work/xcheck.vvp" +phase="$phase" +phases="$phases" +seed="$((phase + 1))" > "$log" 2>&1 || status=$?
+    timeout "$limit" vvp -n "$work/xcheck.vvp" +phase="$phase" +phases="$phases" +seed="$((phase + 1))" > "$log" 2>&1 || status=$?
     cat "$log"
     last=$(grep "^XCHECK " "$log" | tail -1 || true)
     if [ "$status" = 124 ]; then
-        echo "xcheck: phase $phase timed out after 12 s"
+        echo "xcheck: phase $phase timed out after $limit s"
         failed=$((failed + 1))
     elif [ "$status" != 0 ] || [ "$last" != "XCHECK PASS" ]; then
         echo "xcheck: phase $phase ended with status $status, ${last:-no verdict}"

@@ -21,6 +21,32 @@ passed on the same database, and the strict antenna check, added after the
 release, passed on it too. The chip is therefore not signed off in the sense of SIGNOFF PASS;
 no other item is open. RTL freeze is at commit `a816e28`.
 
+**ECO 1** adds `STATUS.readout_done`, `IRQ_ENABLE[2]` and the `ID`
+0x4C535202 for release 1.1 (*nefyn-lsr interface*, section Registers) as a
+functional ECO on the routed release 1.0 database: 93 cells added, the 85
+gates of the replaced cones removed, none resized or moved, 235 nets routed
+again. Its sign-off on a build of these sources (`runs/eco1.rst`) gave
+SIGNOFF FAIL on the one item `routing: top_layer`, whose `tool:` row, the same
+as release 1.0's, was added to `signoff/pending` during that run. A run of
+that check alone then reads the item as open. A full run with the row in
+place was started and had not ended when this was written. Release 1.1, the run of `make signoff` from a clean checkout that
+rebuilds release 1.0, applies the ECO and signs both off, has not been made
+yet, so the figures below stay those of release 1.0, and ECO 1's come from
+that build.
+
+| ECO 1 target | bound | result | source |
+|---|---|---|---|
+| cells added | at most 182, twice the patch's 91 synthesized cells | 93 | signoff frozen, goals |
+| cells removed | only the replaced cones' 85 gates | 85 | signoff frozen, goals |
+| cells moved, resized | none | 0, 0 | signoff frozen, goals |
+| ports, pins, pin order, outline, placement, clock tree | as release 1.0, apart from the two new flip-flops and the 85 gates | kept | signoff frozen |
+| ECO netlist against the resynthesized patched netlist | proved | 6 of 6 items | signoff equiv |
+| touched paths | slack >= 0 | setup +6.927 ns or more, hold +0.094 ns or more (flow constraints, slow and fast) | ECO stage log |
+| DRC with the kit's extra rules | no marker | 0 markers; release 1.0's GDS has 94,416 M2Fil.b markers in its Metal2 fill, which the ECO's fill avoids | signoff drc, `make eco1-drc-release1` |
+| own checks on the ECO database | pass, with their bad inputs | all 16 pass | `make eco1-own-checks` |
+| scan | four chains within 5% | 789, 789, 790, 788 flip-flops, 0 mismatches | `make scan-shift` on the ECO database |
+| bench, coverage, mutants | as release 1.0 | 12 runs pass; 100% of lines and branches; 29 of 30 and 19 of 20 | signoff bench, coverage, mutants |
+
 ## Targets and results
 
 Figures come from the release run (`make signoff` from a clean checkout of
@@ -69,7 +95,10 @@ extracted routed layout, the scan shift simulation, the own checks of clock
 tree, utilization, current density, floorplan, layers and antenna ratios
 without the diode credit, the pad list and
 bond diagram (`doc/pads.rst`), the bus plan (`doc/bus_plan.rst`) and the
-hand-off views (`make handoff`, described in `doc/integration.rst`).
+hand-off views (`make handoff`, described in `doc/integration.rst`). For
+ECO 1: the patches, the interface text of release 1.1, the bench run
+`readout_status`, the ECO stage, its sign-off configuration with `[frozen]`
+and goals, and its own checks on the ECO database (`runs/eco1.rst`).
 
 ### Open items
 
@@ -84,8 +113,20 @@ hand-off views (`make handoff`, described in `doc/integration.rst`).
   database and, as `make layers-placed`, in CI. The item was run again
   after the release with the same signoff version and still counts the 60
   bond pads (*After release 1.0* in `runs/closure.rst`).
-- The sign-off DRC ran the kit's main deck and density, not its extra rules,
-  which the command leaves out above 10,000 cells.
+- Release 1.0's sign-off DRC ran the kit's main deck and density, not its
+  extra rules. Run on its GDS afterwards (`make eco1-drc-release1`), the extra
+  rules find 94,416 M2Fil.b markers, Metal2 fill boxes 0.40 um apart against
+  0.42 um. Release 1.0's GDS stays as its frozen scripts make it; ECO 1's fill
+  keeps 0.42 um and has none.
+- Both DRC runs with the extra rules report 977 Pad.fR markers, a recommended
+  exit length of 7 um for metal leaving a bond pad, where each bond pad meets
+  its I/O cell, and count none, since both are the kit's cells. They were not
+  changed, because the ECO keeps release 1.0's pins.
+- ECO 1: the release 1.1 run from a clean checkout has not been made, and with
+  it release 1.1's hand-off views, pad list, bus plan and layout picture. The
+  bench never met the 33,809-edge arm of the `readout_done` set edge (falling
+  `pix_clk` at frame done), and no drawn mutant lies on the `readout_done` set
+  or clear.
 - Inside the kit's SRAM, I/O and filler cells neither DRC nor LVS looks; they
   are black boxes in both.
 
