@@ -315,8 +315,8 @@ eco1-release``) were not written. The 33,809-edge arm of the
 ``readout_done`` set edge, which comes with a falling ``pix_clk`` at frame
 done, did not occur in the bench's frames.
 
-CI on a clean clone, with the other runs of this record beside it on the same
-machine, took 1,389 s, against 929 s for release 1.0's CI without load; its
-longest part was ECO 1's function checks at 1,291 s. In that run the
-four-state check's fault case timed out after its former 12 s limit, which is
-now 60 s.
+CI on a clean clone of the commit that adds this record passed all 18 parts
+in 1,019 s, with a sign-off run at 8 threads beside it on the same machine;
+its longest part was ECO 1's function checks at 1,019 s. An earlier trial
+under heavier load took 1,389 s, and there the four-state check's fault case
+timed out after its former 12 s limit, which is now 60 s.
