@@ -33,6 +33,7 @@ help:
 	@echo "make layers | layers-placed   signal and clock layers, standing in for the top_layer item"
 	@echo "make antenna-strict   antenna ratios of the finished GDS without the diode credit (antenna-strict-fault-check)"
 	@echo "make eco1-sources | eco1-bench | eco1-function   ECO 1's patched sources and their function checks"
+	@echo "make eco1-mutants | eco1-coverage                ECO 1's mutants and coverage alone"
 	@echo "make eco1-synth | eco1-cones | eco1 | eco1-gds   ECO 1 on the routed release 1.0 database"
 	@echo "make eco1-signoff | eco1-own-checks | eco1-release   ECO 1's sign-off, own checks and release 1.1 views"
 	@echo "make eco1-drc-release1   the kit's extra DRC rules on release 1.0's GDS"
@@ -54,8 +55,9 @@ early: place
 # A new check goes into one of the two lists. The source checks run beside the flow,
 # and the placed checks start once place has passed.
 # Release 1.0's bench runs on its frozen sources, and mutants and coverage on ECO 1's
-# patched copy, which is the design that changes.
-CI_SOURCE_CHECKS = bench eco1-function eco1-sources-fault-check latency latency-fault-check xcheck xcheck-fault-check \
+# patched copy, which is the design that changes. ECO 1's bench, mutants and coverage
+# are three parts, so that their three bench builds run side by side.
+CI_SOURCE_CHECKS = bench eco1-sources eco1-bench eco1-mutants eco1-coverage eco1-sources-fault-check latency latency-fault-check xcheck xcheck-fault-check \
 	mutant-proofs mutant-proofs-fault-check sum-bound-fault-check
 CI_PLACED_CHECKS = early check-floorplan check-floorplan-bad utilization utilization-fault-check layers-placed \
 	pads-fault-check
@@ -65,9 +67,11 @@ CI_TAIL = 40
 
 # Threads of a part, NUM_CORES unless set here, and its own variables in CI_ARGS_part
 # (ODB=$(PLACED_ODB), say, for a check that reads the routed design by default)
-# ECO 1's function checks take 6 of the CI machine's 15 cores, release 1.0's bench 2 and
+# ECO 1's mutants take 4 of the CI machine's 15 cores, each bench and coverage 2 and
 # the flow 8.
-CI_CORES_eco1-function = 6
+CI_CORES_eco1-mutants = 4
+CI_CORES_eco1-bench = 2
+CI_CORES_eco1-coverage = 2
 CI_CORES_bench = 2
 CI_ARGS_pads-fault-check = ODB=$(PLACED_ODB) PADS_TABLE=$(CI_LOGS)/pads.rst PADS_IMAGE=$(CI_LOGS)/bond_diagram.png
 
@@ -102,6 +106,7 @@ ci-parts: $(CI_PARTS:%=ci-%)
 # Order the parts
 # A fault check that writes the same build folder or log as its check runs after it.
 $(CI_PLACED_CHECKS:%=ci-%): ci-place
+ci-eco1-bench ci-eco1-mutants ci-eco1-coverage: ci-eco1-sources
 ci-latency-fault-check: ci-latency
 ci-utilization-fault-check: ci-utilization
 

@@ -5,34 +5,43 @@ ECO1_SRC = $(ECO1)/src
 ECO1_CONFIG = signoff/nefyn_lsr_eco1.toml
 ECO1_PATCHES = eco/eco1/rtl.patch eco/eco1/model.patch eco/eco1/bench.patch eco/eco1/tests.patch
 
-.PHONY: eco1-sources eco1-bench eco1-function
+.PHONY: eco1-sources eco1-bench eco1-mutants eco1-coverage eco1-function
 
 # Copy the frozen sources and apply the patches
 # A patch that needs fuzz or an offset fails, so that a patch written against other
-# sources is never applied by approximation. The copy is replaced only when its
-# content changed, so that a run reading it meanwhile is not disturbed.
+# sources is never applied by approximation. Each make patches a folder of its own,
+# and the copy is replaced only when its content changed, so that a run reading it
+# meanwhile is not disturbed.
 eco1-sources:
-	@rm -rf $(ECO1_SRC).new
-	@mkdir -p $(ECO1_SRC).new/tests $(ECO1_SRC)
-	@cp -r rtl model tb $(ECO1_SRC).new/
-	@cp -r tests/xcheck tests/latency $(ECO1_SRC).new/tests/
-	@for patch in $(ECO1_PATCHES); do \
+	@mkdir -p $(dir $(ECO1_SRC))
+	@work=$$(mktemp -d $(ECO1_SRC).new.XXXXXX); \
+	chmod 755 $$work; mkdir -p $$work/tests; \
+	cp -r rtl model tb $$work/; \
+	cp -r tests/xcheck tests/latency $$work/tests/; \
+	for patch in $(ECO1_PATCHES); do \
 	  echo "eco1: applying $$patch"; \
-	  out=$$(patch -d $(ECO1_SRC).new -p1 --fuzz=0 --no-backup-if-mismatch --reject-file=- < $$patch) || { echo "$$out"; exit 1; }; \
-	  if echo "$$out" | grep -q "offset\|fuzz"; then echo "$$out"; echo "eco1: $$patch does not apply exactly"; exit 1; fi; \
-	done
-	@if diff -rq $(ECO1_SRC).new $(ECO1_SRC) > /dev/null 2>&1; then \
-	  rm -rf $(ECO1_SRC).new; \
+	  out=$$(patch -d $$work -p1 --fuzz=0 --no-backup-if-mismatch --reject-file=- < $$patch) || { echo "$$out"; rm -rf $$work; exit 1; }; \
+	  if echo "$$out" | grep -q "offset\|fuzz"; then echo "$$out"; echo "eco1: $$patch does not apply exactly"; rm -rf $$work; exit 1; fi; \
+	done; \
+	if diff -rq $$work $(ECO1_SRC) > /dev/null 2>&1; then \
+	  rm -rf $$work; \
 	else \
-	  rm -rf $(ECO1_SRC) && mv $(ECO1_SRC).new $(ECO1_SRC); \
+	  rm -rf $(ECO1_SRC) && mv $$work $(ECO1_SRC); \
 	fi
 	@echo "eco1: patched sources in $(ECO1_SRC)"
 
 # Lock, design and bench checks on the patched sources
 eco1-bench: eco1-sources
-	signoff run $(ECO1_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/eco1_bench
+	signoff run $(ECO1_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/eco1_bench -j $(NUM_CORES)
 
-# The same with mutants and coverage
+# Mutants and coverage alone, so that CI can run them beside the bench
+eco1-mutants: eco1-sources
+	signoff run $(ECO1_CONFIG) --only mutants --out $(BUILD)/signoff/eco1_mutants -j $(NUM_CORES)
+
+eco1-coverage: eco1-sources
+	signoff run $(ECO1_CONFIG) --only coverage --out $(BUILD)/signoff/eco1_coverage -j $(NUM_CORES)
+
+# All function checks in one run
 eco1-function: eco1-sources
 	signoff run $(ECO1_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/eco1_function -j $(NUM_CORES)
 
@@ -87,7 +96,7 @@ ECO1_STEPS = mkdir -p $(ECO1_RESULTS) $(ECO1_LOGS); \
 	done; \
 	[ -f $(ECO1_RESULTS)/6_1_fill.odb ] || { tail -n 30 $(ECO1_LOGS)/eco1_apply.log; exit 1; }; \
 	echo "eco1: writing the final database, netlist and layout"; \
-	$(ECO1_ORFS) do-6_report do-gds > $(ECO1_LOGS)/eco1_finish.log 2>&1 \
+	{ $(ECO1_ORFS) -j1 do-6_report && $(ECO1_ORFS) -j1 do-gds; } > $(ECO1_LOGS)/eco1_finish.log 2>&1 \
 	  || { tail -n 30 $(ECO1_LOGS)/eco1_finish.log; exit 1; }; \
 	cp $(ECO1_RESULTS)/6_1_fill.sdc $(ECO1_RESULTS)/6_final.sdc; \
 	ln -f $(ECO1_RESULTS)/6_final.odb $(ECO1_ODB)
@@ -165,5 +174,5 @@ eco1-sources-fault-check:
 	  echo "eco1: the shifted patch was applied, but it must fail"; exit 1; \
 	fi
 	@grep "does not apply exactly" $(ECO1)/sources_fault.log
-	@rm -rf $(ECO1)/src_fault $(ECO1)/src_fault.new
+	@rm -rf $(ECO1)/src_fault $(ECO1)/src_fault.new.*
 	@echo "eco1: the patch step rejects a patch that needs an offset"

@@ -19,16 +19,34 @@ OWN_CHECKS = scan-shift scan-shift-fault-check xcheck xcheck-fault-check latency
 # Rebuild release 1.0 to the finished GDS and sign it off with every own check and its
 # hand-off views, apply ECO 1 and sign it off, run every own check on the ECO database,
 # and write release 1.1's hand-off views, pad list, bus plan and layout picture
-# The ECO is applied and signed off while release 1.0's sign-off and the kit's extra
-# DRC rules on release 1.0's GDS run. Each step runs even when an earlier one fails,
-# and the target fails at the end.
+# A sign-off run holds about 17 GB and its DRC decks about 10 GB more, so two never run
+# together on the 47 GB machine. Beside each goes only work that needs a few GB: the ECO
+# stage beside release 1.0's sign-off, release 1.0's own checks beside ECO 1's, and the
+# extra DRC rules on release 1.0's GDS beside ECO 1's own checks. The two sets of own
+# checks share folders under build/, so they run one after the other. Every step runs
+# even when an earlier one fails, and the target fails at the end. Each make is -j1,
+# because a jobserver let the flow's report and GDS steps of one call run together.
+SIGNOFF_LOGS = $(BUILD)/signoff_steps
 signoff: finish gds
+	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
-	$(MAKE) --no-print-directory -k -j 3 signoff-run eco1-signoff eco1-drc-release1 || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory handoff || status=1; \
-	$(MAKE) --no-print-directory eco1-own-checks || status=1; \
-	$(MAKE) --no-print-directory eco1-release || status=1; \
+	echo "signoff: ECO 1 stage and GDS beside release 1.0's sign-off, log $(SIGNOFF_LOGS)/eco1.log"; \
+	$(MAKE) --no-print-directory -j1 eco1-gds > $(SIGNOFF_LOGS)/eco1.log 2>&1 & eco=$$!; \
+	$(MAKE) --no-print-directory -j1 signoff-run || status=1; \
+	wait $$eco || status=1; \
+	cat $(SIGNOFF_LOGS)/eco1.log | grep -v "^\[\|^Elapsed\|^Log  \|^[0-9]_" | tail -n 40; \
+	echo "signoff: release 1.0's own checks and hand-off views beside ECO 1's sign-off, log $(SIGNOFF_LOGS)/release1.log"; \
+	( s=0; $(MAKE) --no-print-directory -j1 own-checks || s=1; \
+	  $(MAKE) --no-print-directory -j1 handoff || s=1; exit $$s ) > $(SIGNOFF_LOGS)/release1.log 2>&1 & release1=$$!; \
+	$(MAKE) --no-print-directory -j1 eco1-signoff || status=1; \
+	wait $$release1 || status=1; \
+	grep "^own-checks\|^[A-Z_ ]* \(PASS\|FAIL\)\|^handoff" $(SIGNOFF_LOGS)/release1.log; \
+	echo "signoff: the extra DRC rules on release 1.0's GDS beside ECO 1's own checks, log $(SIGNOFF_LOGS)/drc_release1.log"; \
+	$(MAKE) --no-print-directory -j1 eco1-drc-release1 > $(SIGNOFF_LOGS)/drc_release1.log 2>&1 & drc=$$!; \
+	$(MAKE) --no-print-directory -j1 eco1-own-checks || status=1; \
+	$(MAKE) --no-print-directory -j1 eco1-release || status=1; \
+	wait $$drc || status=1; \
+	cat $(SIGNOFF_LOGS)/drc_release1.log; \
 	exit $$status
 
 # Every check of the sign-off command, with its figures recorded in runs/signoff.csv

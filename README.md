@@ -150,6 +150,7 @@ for `make model` the Debian package `rumur`.
 | `make adopt-stamps` | stamp the stages of an existing build made from these sources, so that they are kept; a stage is redone when the content of its inputs changes |
 | `make model` | Murphi models, outside CI (`model-fault` must fail) |
 | `make eco1-sources`, `eco1-bench`, `eco1-function` | ECO 1's patches from `eco/eco1` applied to a copy under `build/eco1/src`, and its lock, design, bench, mutant and coverage checks |
+| `make eco1-mutants`, `eco1-coverage` | ECO 1's mutants and coverage, each in a run of its own, as CI runs them beside the bench |
 | `make eco1-synth`, `eco1-cones`, `eco1`, `eco1-gds` | the patched copy synthesized with the frozen settings, the changed registers and their cones, the ECO stage on release 1.0's routed database, and its GDS with seal ring and fill |
 | `make eco1-signoff`, `eco1-own-checks`, `eco1-release` | `signoff run` of `signoff/nefyn_lsr_eco1.toml` with `--record`, every own check on the ECO database, and release 1.1's hand-off views, pad list, bus plan and layout picture |
 | `make eco1-drc-release1` | the kit's extra DRC rules on release 1.0's GDS, recorded |
