@@ -341,7 +341,8 @@ Registers
 =========
 
 Addresses are 7 bits and registers are 32 bits. Unused addresses read 0 and
-ignore writes. Reserved bits read 0. No register changes when it is read.
+ignore writes, as do read-only (RO) registers. Reserved bits read 0. No
+register changes when it is read.
 
 .. list-table::
    :header-rows: 1

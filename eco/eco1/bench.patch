@@ -13,7 +13,26 @@ diff --git a/tb/bench.json b/tb/bench.json
 diff --git a/tb/bench_spi.svh b/tb/bench_spi.svh
 --- a/tb/bench_spi.svh
 +++ b/tb/bench_spi.svh
-@@ -91,3 +91,47 @@
+@@ -18,14 +18,15 @@
+   // spi_mosi 10 ns after each falling edge and samples spi_miso at each
+   // rising edge. The last high phase, the delay of spi_cs_n after the last
+   // falling edge and its high time afterwards can be stretched. Edges 49 to
+-  // 112 carry the tail bits, most significant first.
++  // 112 carry the tail bits, most significant first. A read frame can carry
++  // fill bits on edges 9 to 48, which the chip ignores.
+   task automatic spi_frame(input bit write, input bit [6:0] address, input bit [31:0] data, input int edges,
+                            output bit [31:0] read_word, input real last_high_ns = 50.0,
+                            input real cs_delay_ns = 10.0, input real cs_high_ns = 100.0,
+-                           input bit [63:0] tail = 64'h0);
++                           input bit [63:0] tail = 64'h0, input bit [39:0] read_fill = 40'h0);
+     bit [47:0] bits;
+     bit level;
+-    bits = {write, address, write ? data : 32'h0, 8'h00};
++    bits = write ? {1'b1, address, data, 8'h00} : {1'b0, address, read_fill};
+     read_word = '0;
+     if (!rst_n) begin
+       wait (rst_n);
+@@ -91,3 +92,47 @@
        @(posedge clk);
      end
    endtask
@@ -65,7 +84,7 @@ diff --git a/tb/bench_status.svh b/tb/bench_status.svh
 new file mode 100644
 --- /dev/null
 +++ b/tb/bench_status.svh
-@@ -0,0 +1,365 @@
+@@ -0,0 +1,395 @@
 +// Readout status and interrupt
 +
 +  // Edges from frame done to STATUS.readout_done, by the pix_clk edge at
@@ -78,6 +97,7 @@ new file mode 100644
 +
 +  // STATUS bits that a read can predict, all but filling_buffer
 +  localparam bit [31:0] STATUS_FIXED = 32'hFFFF_FDFF;
++  localparam bit [6:0] ADDR_UNUSED = 7'h07;
 +  localparam int HISTORY = 1 << 16;
 +
 +  // port levels after each clk edge, by edge number
@@ -159,6 +179,23 @@ new file mode 100644
 +    longint take_edge;
 +    write_now(address, data, take_edge);
 +    expect_irq_steady(take_edge - 2, take_edge + 4, level, what);
++    $display("bench: irq stays %0d through %s", level, what);
++  endtask
++
++  // Read with every ignored mosi bit at 1 and hold irq over the frame
++  // The fill puts bit 3 on the data bits of the read frame as well, so a read
++  // that the chip took as a write to STATUS would clear STATUS.readout_done.
++  task automatic read_irq_steady(bit [6:0] address, bit [31:0] expected, bit [31:0] mask, bit level, string what);
++    bit [31:0] value;
++    spi_lock.get(1);
++    spi_frame(1'b0, address, 32'h0, 48, value, .read_fill(40'hFF_FFFF_FFFF));
++    spi_lock.put(1);
++    if ((value & mask) != (expected & mask)) begin
++      fail($sformatf("register 0x%02h reads 0x%08h in %s, expected 0x%08h (mask 0x%08h)", address, value, what,
++                     expected, mask));
++      return;
++    end
++    expect_irq_steady(read_request_cycle - 2, cycle - 1, level, what);
 +    $display("bench: irq stays %0d through %s", level, what);
 +  endtask
 +
@@ -320,6 +357,18 @@ new file mode 100644
 +    spi_expect(ADDR_IRQ_ENABLE, 32'h5);
 +    write_irq_steady(ADDR_STATUS, 32'h7, 1'b1, "STATUS bits 0 to 2 cleared beside STATUS.readout_done");
 +    spi_expect(ADDR_STATUS, 32'h8, STATUS_FIXED);
++
++    // writes of bit 3 to other addresses, and STATUS reads right after them
++    write_irq_steady(ADDR_ID, 32'hFFFF_FFFF, 1'b1, "an ID write of 0xFFFFFFFF");
++    read_irq_steady(ADDR_STATUS, 32'h8, STATUS_FIXED, 1'b1, "the first STATUS read after an ID write of 0xFFFFFFFF");
++    read_irq_steady(ADDR_STATUS, 32'h8, STATUS_FIXED, 1'b1, "the second STATUS read after an ID write of 0xFFFFFFFF");
++    spi_expect(ADDR_ID, 32'h4C53_5202);
++    write_irq_steady(ADDR_UNUSED, 32'hFFFF_FFFF, 1'b1, "a write of 0xFFFFFFFF to the unused address 0x07");
++    spi_expect(ADDR_UNUSED, 32'h0);
++    write_irq_steady(ADDR_IRQ_ENABLE, 32'hD, 1'b1, "IRQ_ENABLE written 0xD with reserved bit 3");
++    read_irq_steady(ADDR_IRQ_ENABLE, 32'h5, 32'hFFFF_FFFF, 1'b1, "an IRQ_ENABLE read after it was written 0xD");
++    read_irq_steady(ADDR_STATUS, 32'h8, STATUS_FIXED, 1'b1, "a STATUS read after IRQ_ENABLE was written 0xD");
++    $display("bench: STATUS.readout_done stayed set through writes of bit 3 elsewhere and the reads after them");
 +
 +    // IRQ_ENABLE[2] off and on with the bit set
 +    write_irq_change(ADDR_IRQ_ENABLE, 32'h1, 1'b0, "IRQ_ENABLE[2] written 0 with STATUS.readout_done set");
