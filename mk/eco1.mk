@@ -153,7 +153,9 @@ eco1-own-checks: eco1-sources
 	echo "eco1-own-checks: all passed"
 
 # Hand-off views, pad list, bus plan and layout picture of release 1.1
-ECO1_RELEASE_VARS = ODB=$(ECO1_RESULTS)/6_final.odb SPEF_DIR=$(ECO1_SIGNOFF)/parasitics \
+# ODB is absolute, because a variable given on make's command line also
+# overrides the ODB that the hand-off and picture recipes give the flow's make.
+ECO1_RELEASE_VARS = ODB=$(abspath $(ECO1_RESULTS)/6_final.odb) SPEF_DIR=$(ECO1_SIGNOFF)/parasitics \
 	SIGNOFF_OUT=$(ECO1_SIGNOFF) HANDOFF=$(ECO1)/handoff HANDOFF_ODB=$(ECO1_RESULTS)/6_final.odb \
 	HANDOFF_GDS=$(ECO1_RESULTS)/nefyn_lsr.gds LAYOUT_ODB=$(ECO1_RESULTS)/6_final.odb \
 	PADS_RUN="the release 1.1 run, recorded in *ECO 1 and release 1.1*"
