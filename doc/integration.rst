@@ -216,6 +216,9 @@ Hand-off views
 from the routed database after the ECO stage, ``6_final.odb``, which is the
 database that the full sign-off run read. The views of release 1.0 come from
 the release run (*Closure of the routed chip*, section Release 1.0). The
+views of release 1.1 are written the same way by ``make eco1-release`` to
+``build/eco1/handoff``, from the ECO database and the parasitics of ECO 1's
+sign-off run (*ECO 1 and release 1.1*, section The release 1.1 run). The
 parasitics are taken from that sign-off run, so the target stops if the
 sign-off record names another database.
 

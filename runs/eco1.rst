@@ -4,11 +4,11 @@ ECO 1 and release 1.1
 
 ECO 1 adds ``STATUS.readout_done``, ``IRQ_ENABLE[2]`` and the ``ID`` value
 0x4C535202 to the routed release 1.0 database, as given in *nefyn-lsr plan*,
-section ECO 1. This record covers the patch, the ECO stage, its sign-off and
-the own checks on the ECO database. The figures come from a kept ``build/`` at 8 threads, made from the
-sources of the commit that adds this record, in which release 1.0's database
-was rebuilt from the frozen sources first. The release
-1.1 run from a clean checkout has not been made yet.
+section ECO 1. This record covers the patch, the ECO stage, its sign-off, the
+own checks on the ECO database and the release 1.1 run. Unless a section
+says otherwise, the figures come from the release 1.1 run, ``make signoff``
+on a clean clone with ``build/`` empty (section The release 1.1 run), and
+the ECO stage's lines are the same as those of the earlier kept build.
 
 The patch
 =========
@@ -157,28 +157,23 @@ into the full board load as in release 1.0; hold +0.050 and +0.052 ns).
 Sign-off of ECO 1
 =================
 
-``signoff run signoff/nefyn_lsr_eco1.toml --record`` (``build/signoff/eco1``,
-second run, on the ECO database with the fanout repair) ended::
+``signoff run signoff/nefyn_lsr_eco1.toml --record`` in the release 1.1 run
+(``build/signoff/eco1``, 4,401 s at 8 threads) ended::
 
-    SIGNOFF FAIL nefyn_lsr_eco1 (not signed off): 29 passed; failed: routing; not applicable: rebuilt, levels, faults, record
+    OPEN  routing      5 of 6 items passed, 1937 s
+            fail top_layer: 60 nets above Metal5: adc_clk on TopMetal2 at 105.000 721.000 um, ...
+    SIGNOFF OPEN nefyn_lsr_eco1 (not signed off): 29 passed; open: routing; not applicable: rebuilt, levels, faults, record
 
-The one failure is the ``top_layer`` item, which counts the 60 ports on their
-bond pads in TopMetal2 as in release 1.0. Its ``tool:`` row,
-``nefyn_lsr_eco1:routing:top_layer``, was added to ``signoff/pending`` while
-the run went on, and the run had read the list before. A run of
-``--only routing`` afterwards (``build/signoff/eco1_routing``) takes the row::
+The one open item is the ``top_layer`` item, which counts the 60 ports on
+their bond pads in TopMetal2 as in release 1.0, and whose ``tool:`` row
+``nefyn_lsr_eco1:routing:top_layer`` stands in ``signoff/pending``. ``make
+layers`` stands in for it and passes on the ECO database with 0 wire
+segments, vias, patches, cell pins or ports above Metal5 on signal and clock
+nets, and all 60 port nets reaching above Metal5 only as pins on their bond
+pads. The earlier kept build's sign-off had given SIGNOFF FAIL on the same
+item alone, because its row was added while that run went on.
 
-    SIGNOFF PARTIAL nefyn_lsr_eco1 (not signed off): 0 passed; open: routing; ...
-
-So the full run gives SIGNOFF OPEN with only that row once the list holds it.
-A third full run was started on the same database after the row was added.
-``make layers`` stands in for the item and passes on the ECO database with 0
-wire segments, vias, patches, cell pins or ports above Metal5 on signal and
-clock nets, and all 60 port nets reaching above Metal5 only as pins on their
-bond pads.
-
-The first run, before the fanout repair, failed ``electrical`` on fanout as
-described above and was stopped during its DRC.
+Other lines of the same run:
 
 .. code-block:: text
 
@@ -193,7 +188,9 @@ described above and was stopped during its DRC.
             note: not counted: 977 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
     PASS  goals        6 of 6 items passed
 
-The ECO's figures against release 1.0's record in ``runs/signoff.csv``:
+The ECO's figures against release 1.0's, both from the release 1.1 run and
+recorded in ``runs/signoff.csv``. Release 1.0's are the same as in its own
+release run.
 
 .. list-table::
    :header-rows: 1
@@ -254,13 +251,46 @@ caught, two of them on changed lines (the ``IRQ_ENABLE`` write and the
 overrun term of ``irq``). None lies on the ``readout_done`` set or clear
 itself, so the draw does not measure the new run directly.
 
+Hand mutations of the release 1.1 logic
+=======================================
+
+The command's drawn mutants put none on the ``readout_done`` set or clear, so
+15 mutations of the new logic were written by hand
+(``tests/cases/eco1_probe``) and each was applied to the patched copy, built
+with the bench's Verilator command outside the command and run through all
+12 bench runs. They swap the set and clear priority, take the set one cycle
+late or from the wrong strobe, use the wrong enable bit or none, write only
+two enable bits, clear from ``write_data[2]``, read the bit at ``STATUS[4]``,
+leave the bit out of the reset, keep the old ``ID``, take the interrupt's
+third term outside its flip-flop, drop the clear's address check, clear the
+bit on a soft reset or on a read, and set it without the accumulate strobe.
+
+With the bench of commit ``6d334cc``, 14 were caught, 13 of them by
+``readout_status``. The clear without its address check survived, because no
+run wrote a value with bit 3 set to another register while the bit was set.
+The clear by a read was caught only because the SPI target keeps the last
+write data through a read. Commit ``a2119b2`` adds to ``readout_status``
+writes of 0xFFFFFFFF to ``ID`` and to the unused address 0x07 and of 0xD to
+``IRQ_ENABLE`` while the bit is set, and ``STATUS`` reads that drive every
+ignored ``spi_mosi`` bit to 1 after them, each with ``irq`` held at 1. With
+it, all 15 are caught, and both weak cases fail in the new lines::
+
+    BENCH FAIL irq is 0 after clk edge 77085, expected 1 from edge 77082 to 77088 through an ID write of 0xFFFFFFFF
+    BENCH FAIL irq is 0 after clk edge 77162, expected 1 from edge 77156 to 77511 through the first STATUS read after an ID write of 0xFFFFFFFF
+
+The 12 runs of the unmutated copy pass with the new bench in 9 s, two at a
+time. The release 1.1 run used the bench of ``6d334cc``. The command's
+bench, mutant and coverage checks with the new bench are CI's
+``eco1-bench``, ``eco1-mutants`` and ``eco1-coverage`` parts.
+
 The kit's extra DRC rules on release 1.0
 ========================================
 
 ``make eco1-drc-release1`` ran the same DRC on release 1.0's GDS
-(``build/signoff/drc_extra_release1``)::
+(``build/signoff/drc_extra_release1``). The release 1.1 run gave the same
+markers as the earlier run on the kept build::
 
-    FAIL  drc          3 of 4 items passed, 4039 s
+    FAIL  drc          3 of 4 items passed, 4176 s
             fail rule/M2Fil.b: 94416 of 'Min. Metal2:filler space = 0.42' at (1267.50, 1828.40) in nefyn_lsr, (3268.50, 1828.40) in nefyn_lsr, (577.50, 1828.40) in nefyn_lsr and 94413 more
 
 Release 1.0's second Metal2 fill pass has 2 x 1 um boxes at a pitch of 1.4 um,
@@ -277,7 +307,8 @@ Own checks on the ECO database
 ==============================
 
 ``make eco1-own-checks`` ran every own check on the ECO database and the
-patched sources, each with its bad input. All passed:
+patched sources in the release 1.1 run, each with its bad input. All passed,
+with the same figures as on the earlier kept build:
 
 .. list-table::
    :header-rows: 1
@@ -303,20 +334,128 @@ patched sources, each with its bad input. All passed:
    * - antenna ratios without the diode credit
      - 0 markers in 31 rules
 
+The release 1.1 run
+===================
+
+``make signoff NUM_CORES=8`` was started on a clean clone of commit
+``ed95abc`` with an empty ``build/`` at 05:27 UTC. It rebuilt release 1.0 to
+the finished GDS by 06:34 (67 minutes) and applied the ECO, but two faults
+stopped it:
+
+- ECO 1's report and GDS steps ran as one call of the flow's make, which
+  inherited the jobserver of ``make signoff``'s three parallel sign-off
+  targets. The GDS merge therefore started before the report step had
+  written ``6_final.def`` and failed (``Unable to open file ... 6_final.def``).
+- Release 1.0's sign-off run was killed by the kernel's out-of-memory killer
+  at 07:06. A sign-off run holds about 17 GB and its DRC decks about 10 GB
+  more, and at that time a second sign-off run of the kept build, a CI trial
+  and the extra DRC run on release 1.0's GDS were sharing the 47 GB machine.
+
+Commit ``6d334cc`` runs the report and GDS steps in two ``-j1`` calls and
+orders ``make signoff`` so that no two sign-off runs share the machine: the
+ECO stage runs beside release 1.0's sign-off, release 1.0's own checks and
+hand-off views beside ECO 1's sign-off, and the extra DRC rules on release
+1.0's GDS beside ECO 1's own checks. The first run was stopped at 07:10, the
+clone was moved to ``6d334cc``, and ``make signoff NUM_CORES=8`` was started
+again at 07:11 in the same ``build/``. Its flow stages were kept, because
+their inputs' content had not changed (``flow: yosys kept`` up to
+``flow: finish kept``); the ECO stage, both sign-off runs, every own check
+and the hand-off views were made afresh. Release 1.1 is therefore built from
+commit ``6d334cc``, apart from the release views that ``a67a784`` fixes,
+and the run is two calls of ``make signoff`` and one of ``make eco1-release``
+on one build, not one uninterrupted call.
+
+Times of the second call, from its log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ran
+   * - flow stages, checked and kept
+     - 07:11
+   * - ECO stage and its GDS, beside release 1.0's sign-off
+     - 07:11 to 07:22
+   * - release 1.0's sign-off (``build/signoff/full``, 2,478 s)
+     - 07:11 to 07:52
+   * - release 1.0's own checks and hand-off views, beside ECO 1's sign-off
+     - 07:52 to 09:01
+   * - ECO 1's sign-off (``build/signoff/eco1``, 4,401 s)
+     - 07:52 to 09:06
+   * - ECO 1's own checks, beside the extra DRC rules on release 1.0's GDS
+     - 09:06 to 10:41
+   * - release 1.1's pad list and bus plan, then its hand-off views and layout picture, which failed
+     - 10:41 to 10:42
+   * - ``make signoff`` exit status
+     - 2 at 10:42
+
+The second call failed only in ``make eco1-release``: its hand-off and
+layout picture steps stopped with ``[ERROR ORD-0007]
+build/eco1/flow/results/ihp-sg13g2/nefyn_lsr/eco/6_final.odb does not
+exist``, because the relative ``ODB`` that ``eco1-release`` gives on make's
+command line overrode the absolute path in those recipes, and the flow's make
+runs in its own folder. Every other step passed. Commit ``a67a784`` gives the
+absolute path, and ``make eco1-release NUM_CORES=8`` then ran alone in the
+same clone and build from 10:46 to 10:48 (129 s) and passed, writing the pad
+list, bus plan, hand-off views and layout picture again. The three calls took
+1 h 44 min, 3 h 31 min and 2 min, 5 h 17 min of wall time in all.
+Release 1.0's sign-off gave the same verdict and figures as its own release
+run::
+
+    OPEN  routing      5 of 6 items passed, 1779 s
+            fail top_layer: 60 nets above Metal5: adc_clk on TopMetal2 at 105.000 721.000 um, ...
+    PASS  drc          3 of 3 items passed, 2478 s
+            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+    SIGNOFF OPEN nefyn_lsr (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record
+
+Its setup slack is +1.153 ns, its hold slack +0.050 ns, its power 68.56 mW
+and its IR drop 0.389%, all as in ``runs/signoff.csv`` before. All 23 of
+release 1.0's own checks passed again, with the same figures as its release
+run (insertion 3.251 / 2.077 / 1.417 ns and skew 0.380 / 0.220 / 0.148 ns,
+latency 10.929 cycles on the final netlist, current density 18.9% of the
+limit at worst, 62 floorplan rules, 0 strict antenna markers). ECO 1's
+sign-off gave SIGNOFF OPEN with only the ``tool:`` row open (section
+Sign-off of ECO 1).
+
+The run wrote release 1.1's hand-off views under ``build/eco1/handoff``, the
+pad list and bond diagram (``doc/pads.rst``, ``doc/bond_diagram.png``), the
+bus plan's tables (``doc/bus_plan.rst``) and the layout picture
+(``runs/layout.png``) from the ECO database, and the figures of both sign-off
+runs in ``runs/signoff.csv``. These files are committed as the run wrote them.
+The figures in ``runs/signoff.csv`` and the bond diagram came out the same as
+before. The bus plan's tables changed in about 140 lines against release
+1.0's; those changes were not read one by one.
+
+CI
+==
+
+CI of the landed commit before this record took 1,266 s, over its aim of 20
+minutes, with ECO 1's bench, mutants and coverage in one part. Commit
+``6d334cc`` makes them three parts, so that their three bench builds run side
+by side. On a clean clone of commit ``a2119b2`` with an empty ``HOME``, run
+beside the last hour of the release 1.1 run, all 21 parts passed in 1,052 s::
+
+    ci: bench                      passed   422
+    ci: eco1-bench                 passed   771
+    ci: eco1-mutants               passed   1052
+    ci: eco1-coverage              passed   829
+    ci: place                      passed   930
+    ci: wall time 1052 s, load 10.51 12.36 10.04
+    ci: 21 passed, 0 failed
+
+With the new bench, the command's mutants are 29 of 30 and 19 of 20 again,
+with the same two survivors, and coverage is 100% of 748 lines and 305
+branches. ``eco1-mutants`` is the longest part, and most of it is the
+mutated bench's build, so the margin to 20 minutes is small.
+
 What was not run
 ================
 
-The release 1.1 run, ``make signoff`` from a clean checkout with ``build/``
-empty, has not been made. The figures above come from a kept build, in which
-release 1.0's database was rebuilt from the frozen sources and neither
-release 1.0's full sign-off nor its own checks were run again. The hand-off
-views, pad list, bus plan and layout picture of release 1.1 (``make
-eco1-release``) were not written. The 33,809-edge arm of the
-``readout_done`` set edge, which comes with a falling ``pix_clk`` at frame
-done, did not occur in the bench's frames.
-
-CI on a clean clone of the commit that adds this record passed all 18 parts
-in 1,019 s, with a sign-off run at 8 threads beside it on the same machine;
-its longest part was ECO 1's function checks at 1,019 s. An earlier trial
-under heavier load took 1,389 s, and there the four-state check's fault case
-timed out after its former 12 s limit, which is now 60 s.
+The release 1.1 run is two calls of ``make signoff`` and one of ``make
+eco1-release`` on one build, not one uninterrupted call from an empty
+``build/``. Its bench is that of commit
+``6d334cc``; the checks that ``a2119b2`` adds ran in CI and in the hand
+mutations, not in the release run. The hand mutations are applied and
+built by hand, not by make. The 33,809-edge arm of the ``readout_done`` set
+edge, which comes with a falling ``pix_clk`` at frame done, did not occur in
+the bench's frames.

@@ -127,12 +127,12 @@ routing.
      - top_layer still counts the 60 bond pads; 0 antenna markers without the diode credit, 472 with the diodes emptied
      - unchanged
      - *Closure of the routed chip*, section After release 1.0
-   * - ECO 1 (readout_done, ``IRQ_ENABLE[2]``, ``ID``)
-     - routed ECO, GDS, signoff in full
+   * - release 1.1 run: release 1.0 rebuilt and ECO 1 applied (readout_done, ``IRQ_ENABLE[2]``, ``ID``), ``make signoff`` from a clean checkout
+     - routed ECO, GDS, signoff in full for both releases, every own check
      - +1.153
      - 0
      - +0.052 (func and shift, fast)
      - not applicable
      - 0 with the kit's extra rules
      - 593,713 um2 of cells, 53.01% routed
-     - *ECO 1 and release 1.1*
+     - *ECO 1 and release 1.1*, section The release 1.1 run

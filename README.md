@@ -7,32 +7,42 @@ every sample to a 128 x 128 pixel frame and spreads it over four pixels with
 bilinear weights. Two frame buffers alternate: while one fills, the other is
 divided by its weights and streamed to the host as 10-bit pixels, and its
 gradient energy dithers each axis's phase offset toward the sharper image. The
-chip is one flat level, `nefyn_lsr`, in IHP SG13G2 at 85 MHz, with 31,045
-standard cells (buffers and ties aside), nine SRAM macros and an 80-pad ring
-on a 3,656 um square die.
+chip is one flat level, `nefyn_lsr`, in IHP SG13G2 at 85 MHz, with 30,985
+standard cells in release 1.1 (buffers and ties aside), nine SRAM macros and
+an 80-pad ring on a 3,656 um square die.
 
-![Routed and finished layout, release 1.0](runs/layout.png)
+![Routed and finished layout, release 1.1](runs/layout.png)
 
-**Release 1.0** is built from commit `768d4c5`. Its sign-off run gave
-**SIGNOFF OPEN**: 28 checks passed, and the one open item is a `tool:` row,
-the routing check's `top_layer` item, which counts the chip's ports on their
-bond pads in TopMetal2 (see *Open items*). Every own check of that commit
-passed on the same database, and the strict antenna check, added after the
-release, passed on it too. The chip is therefore not signed off in the sense of SIGNOFF PASS;
-no other item is open. RTL freeze is at commit `a816e28`.
+**Release 1.1** is built from commit `6d334cc`. It is release 1.0's routed
+database with ECO 1 applied, which adds `STATUS.readout_done`,
+`IRQ_ENABLE[2]` and the `ID` 0x4C535202 (*nefyn-lsr interface*, section
+Registers): 93 cells added, the 85 gates of the replaced cones removed, none
+resized or moved, and 235 nets routed again. Its release run, `make signoff`
+from a clean checkout with an empty `build/` (*ECO 1 and release 1.1*,
+section The release 1.1 run), rebuilt release 1.0 with its frozen scripts and
+signed off both:
 
-**ECO 1** adds `STATUS.readout_done`, `IRQ_ENABLE[2]` and the `ID`
-0x4C535202 for release 1.1 (*nefyn-lsr interface*, section Registers) as a
-functional ECO on the routed release 1.0 database: 93 cells added, the 85
-gates of the replaced cones removed, none resized or moved, 235 nets routed
-again. Its sign-off on a build of these sources (`runs/eco1.rst`) gave
-SIGNOFF FAIL on the one item `routing: top_layer`, whose `tool:` row, the same
-as release 1.0's, was added to `signoff/pending` during that run. A run of
-that check alone then reads the item as open. A full run with the row in
-place was started and had not ended when this was written. Release 1.1, the run of `make signoff` from a clean checkout that
-rebuilds release 1.0, applies the ECO and signs both off, has not been made
-yet, so the figures below stay those of release 1.0, and ECO 1's come from
-that build.
+| sign-off | verdict | checks passed | open |
+|---|---|---|---|
+| release 1.0, `signoff/nefyn_lsr.toml` | SIGNOFF OPEN | 28 | `routing: top_layer`, a `tool:` row |
+| ECO 1, `signoff/nefyn_lsr_eco1.toml` | SIGNOFF OPEN | 29, frozen and equiv among them | `routing: top_layer`, a `tool:` row |
+
+Every own check passed on both databases. Neither is signed off in the sense
+of SIGNOFF PASS, and no item but the `tool:` row is open. The release run was
+three calls on one build, 5 h 17 min in all. The first `make signoff`, on
+commit `ed95abc`, rebuilt release 1.0 to its GDS and then stopped on two
+faults of the make files, which `6d334cc` fixes. The second kept the first's
+flow stages and made everything after them, but failed in release 1.1's
+hand-off views and layout picture on a relative path, which `a67a784` fixes.
+A call of `make eco1-release` then wrote them. Commits after `6d334cc` add bench
+checks, test inputs, that path fix and records, and leave the design and its
+flow scripts as they are.
+
+**Release 1.0** is built from commit `768d4c5`, and its RTL freeze is at
+commit `a816e28`. Its own release run gave SIGNOFF OPEN with 28 checks
+passed and the same `tool:` row open, and every own check of that commit
+passed. Its rtl/, tb/ and model/ are frozen, and `make signoff` still
+rebuilds its database from them.
 
 | ECO 1 target | bound | result | source |
 |---|---|---|---|
@@ -42,46 +52,44 @@ that build.
 | ports, pins, pin order, outline, placement, clock tree | as release 1.0, apart from the two new flip-flops and the 85 gates | kept | signoff frozen |
 | ECO netlist against the resynthesized patched netlist | proved | 6 of 6 items | signoff equiv |
 | touched paths | slack >= 0 | setup +6.927 ns or more, hold +0.094 ns or more (flow constraints, slow and fast) | ECO stage log |
-| DRC with the kit's extra rules | no marker | 0 markers; release 1.0's GDS has 94,416 M2Fil.b markers in its Metal2 fill, which the ECO's fill avoids | signoff drc, `make eco1-drc-release1` |
+| DRC with the kit's extra rules | no marker | 0 markers in 863 rules and density. Release 1.0's GDS has 94,416 M2Fil.b markers in its Metal2 fill, which the ECO's fill avoids | signoff drc, `make eco1-drc-release1` |
 | own checks on the ECO database | pass, with their bad inputs | all 16 pass | `make eco1-own-checks` |
-| scan | four chains within 5% | 789, 789, 790, 788 flip-flops, 0 mismatches | `make scan-shift` on the ECO database |
-| bench, coverage, mutants | as release 1.0 | 12 runs pass; 100% of lines and branches; 29 of 30 and 19 of 20 | signoff bench, coverage, mutants |
+| bench, coverage, mutants | as release 1.0 | 12 runs pass, 100% of 748 lines and 305 branches, 29 of 30 and 19 of 20 | signoff bench, coverage, mutants |
 
 ## Targets and results
 
-Figures come from the release run (`make signoff` from a clean checkout of
-`768d4c5` with an empty `build/`, *Release 1.0* in `runs/closure.rst`):
+Figures come from the release 1.1 run on the ECO database:
 `signoff run --record` (`runs/signoff.csv`) and the own checks named.
 
 | target | specification | result | source |
 |---|---|---|---|
-| setup, mode func | slack >= 0 at every corner, 5% OCV, 0.35 ns uncertainty | slow +1.153 ns (pixel output), +1.305 ns (registers); typical +1.265 / +5.248; fast +1.301 / +7.349 | signoff slack |
-| hold, mode func | slack >= 0, 50 ps uncertainty | slow +0.238 ns, typical +0.136, fast +0.050 | signoff slack |
-| setup and hold, mode shift (20 MHz) | slack >= 0 at every corner | setup +5.367 ns (slow, output); hold +0.230 slow, +0.136 typical, +0.050 fast | signoff slack |
-| insertion delay from the CLK pad | at most 3.5 ns | 3.251 ns slow, 2.077 typical, 1.417 fast | `make clock-tree` |
-| clock skew over registers and SRAM pins | at most 0.6 ns | 0.380 ns slow, 0.220 typical, 0.148 fast | `make clock-tree` |
+| setup, mode func | slack >= 0 at every corner, 5% OCV, 0.35 ns uncertainty | slow +1.153 ns (pixel output), +1.305 ns (registers); typical +1.265 / +5.277; fast +1.302 / +7.378 | signoff slack |
+| hold, mode func | slack >= 0, 50 ps uncertainty | slow +0.245 ns, typical +0.141, fast +0.052 | signoff slack |
+| setup and hold, mode shift (20 MHz) | slack >= 0 at every corner | setup +5.357 ns (slow, output); hold +0.231 slow, +0.141 typical, +0.052 fast | signoff slack |
+| insertion delay from the CLK pad | at most 3.5 ns | 3.250 ns slow, 2.073 typical, 1.416 fast | `make clock-tree` |
+| clock skew over registers and SRAM pins | at most 0.6 ns | 0.387 ns slow, 0.221 typical, 0.152 fast | `make clock-tree` |
 | skew among the 13 pixel output registers | one tap | 0.039 ns slow, 0.030 typical, 0.023 fast | `make clock-tree` |
 | clock slew | at most 150 ps | 130.6 ps (typical) | signoff clocks |
-| port register skew, clk | at most 0.5 ns | 0.034 ns slow, 0.026 typical, 0.046 fast | signoff clocks |
+| port register skew, clk | at most 0.5 ns | 0.035 ns slow, 0.024 typical, 0.044 fast | signoff clocks |
 | ADC input, pixel output, SPI budgets | 1 to 9 ns; -2 to 10 ns; 40 ns, at the pins | constraints pass; every port path positive | signoff sdc, slack |
 | slew, capacitance, fanout | Liberty limits | 0 pins over in both modes at every corner | signoff electrical |
-| capture to last deposit written | at most 11 cycles | 10.984 cycles on the RTL, 10.929 on the final netlist (11 edges) | `make latency`, `make latency-netlist` |
+| capture to last deposit written | at most 11 cycles | 10.984 cycles on release 1.0's RTL, whose datapath the ECO leaves as it is; 10.929 cycles on the ECO netlist (11 edges) | `make latency`, `make latency-netlist` |
 | throughput | 2.0 clk cycles per sample | 2.0 | signoff goals, bench run `workload` |
-| cells | about 31,000 | 31,045 logic cells; 32,612 in the synthesized netlist with buffers and ties | signoff size |
+| cells | about 31,000 | 30,985 logic cells; 32,528 in the synthesized netlist with buffers and ties | signoff size |
 | power, workload | none set | 68.56 mW at 85 MHz, typical corner (macros 28.7, pads 18.3, clock 9.6) | signoff power |
-| die | 3,656 um square (13,366,336 um2), 52% utilization counting macros | core 2,933 x 2,930 um; 52.11% at placement, 53.0% routed | signoff goals, `make utilization` |
-| signal layers | Metal1 to Metal5 | 2,693,934 um of signal wire on Metal2 to Metal5, none on TopMetal1 or TopMetal2 | signoff routing, `make layers` |
+| die | 3,656 um square (13,366,336 um2), 52% utilization counting macros | core 2,933 x 2,930 um; 53.01% routed | signoff goals, `make utilization-final` |
+| signal layers | Metal1 to Metal5 | 2,700,012 um of signal wire on Metal2 to Metal5 and 266,247 vias, none on TopMetal1 or TopMetal2 | signoff routing, `make layers` |
 | static IR drop | 3% per rail | 0.389% on VDD (4.67 mV), 0.348% on VSS (4.17 mV), fed from the supply pads | signoff ir |
 | electromigration | within the DC limits | every segment within; worst 18.9% of the limit, Metal1 (VDD) | `make current-density` |
-| DRC, LVS, antenna | no marker, every pin on its net | 0 DRC markers (591 rules and density), LVS 26 of 26 items, 0 antenna violations, 0 router violations | signoff drc, lvs, antenna, routing |
-| antenna ratios with no diode credit | no marker | 0 markers in 31 rules of the kit's deck on the finished GDS (run after the release on its database, *After release 1.0* in `runs/closure.rst`) | `make antenna-strict` |
-| scan | four chains within 5%, every bit shifts | 789, 789, 788, 788 flip-flops, 0 mismatches | `make scan-shift` |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% of 746 lines and 305 branches; 29 of 30 and 19 of 20 mutants, both survivors proved equivalent | signoff coverage, mutants; `make mutant-proofs` |
+| DRC, LVS, antenna | no marker, every pin on its net | 0 DRC markers (863 rules, the kit's extra rules among them, and density), LVS 26 of 26 items, 0 antenna violations, 0 router violations | signoff drc, lvs, antenna, routing |
+| antenna ratios with no diode credit | no marker | 0 markers in 31 rules of the kit's deck on the finished GDS of release 1.1 | `make antenna-strict` |
+| scan | four chains within 5%, every bit shifts | 789, 789, 790, 788 flip-flops, 0 mismatches | `make scan-shift` |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% of 748 lines and 305 branches; 29 of 30 and 19 of 20 mutants, both survivors proved equivalent | signoff coverage, mutants; `make mutant-proofs` |
 
 The fast-corner figures on paths that start or end at an SRAM macro rest on
 the kit's fast Liberty of the macros, which is for -55 C, not the chip's
 -40 C fast corner; they are estimates. The worst fast-corner hold slack,
-+0.050 ns at `A_ADDR[8]` of `u_core/u_bank2/u_buffer_a/u_macro`, is such a
++0.052 ns at `A_ADDR[8]` of `u_core/u_bank2/u_buffer_a/u_macro`, is such a
 figure.
 
 ## Closed and open
@@ -98,7 +106,9 @@ bond diagram (`doc/pads.rst`), the bus plan (`doc/bus_plan.rst`) and the
 hand-off views (`make handoff`, described in `doc/integration.rst`). For
 ECO 1: the patches, the interface text of release 1.1, the bench run
 `readout_status`, the ECO stage, its sign-off configuration with `[frozen]`
-and goals, and its own checks on the ECO database (`runs/eco1.rst`).
+and goals, its own checks on the ECO database, 15 hand mutations of the new
+logic, all caught, and the release 1.1 run with its hand-off views, pad
+list, bus plan and layout picture (`runs/eco1.rst`).
 
 ### Open items
 
@@ -122,11 +132,12 @@ and goals, and its own checks on the ECO database (`runs/eco1.rst`).
   exit length of 7 um for metal leaving a bond pad, where each bond pad meets
   its I/O cell, and count none, since both are the kit's cells. They were not
   changed, because the ECO keeps release 1.0's pins.
-- ECO 1: the release 1.1 run from a clean checkout has not been made, and with
-  it release 1.1's hand-off views, pad list, bus plan and layout picture. The
-  bench never met the 33,809-edge arm of the `readout_done` set edge (falling
-  `pix_clk` at frame done), and no drawn mutant lies on the `readout_done` set
-  or clear.
+- The release 1.1 run was three calls on one build, not one uninterrupted
+  call of `make signoff` (see above).
+- ECO 1's bench never met the 33,809-edge arm of the `readout_done` set edge
+  (falling `pix_clk` at frame done), and no mutant that the command draws lies
+  on the `readout_done` set or clear. The hand mutations stand in for the
+  latter and are run by hand, not by make.
 - Inside the kit's SRAM, I/O and filler cells neither DRC nor LVS looks; they
   are black boxes in both.
 
