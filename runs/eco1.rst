@@ -443,6 +443,13 @@ beside the last hour of the release 1.1 run, all 21 parts passed in 1,052 s::
     ci: wall time 1052 s, load 10.51 12.36 10.04
     ci: 21 passed, 0 failed
 
+CI on a clean clone of commit ``72305f0``, with nothing else on the machine,
+passed all 21 parts in 1,041 s, with ``eco1-mutants`` at 1,041 s,
+``eco1-coverage`` at 863 s, ``eco1-bench`` at 822 s, ``place`` at 776 s and
+release 1.0's ``bench`` at 507 s. The four bench builds compete with each
+other and with the flow, so the split saved less than the trial beside the
+release run suggested.
+
 With the new bench, the command's mutants are 29 of 30 and 19 of 20 again,
 with the same two survivors, and coverage is 100% of 748 lines and 305
 branches. ``eco1-mutants`` is the longest part, and most of it is the
