@@ -455,6 +455,87 @@ with the same two survivors, and coverage is 100% of 748 lines and 305
 branches. ``eco1-mutants`` is the longest part, and most of it is the
 mutated bench's build, so the margin to 20 minutes is small.
 
+The falling pix_clk arm
+=======================
+
+*nefyn-lsr interface* gives two arms for the first pixel and for
+``STATUS.readout_done``: 21 and 33,808 edges after frame done when
+``pix_clk`` rises at the frame-done edge, 22 and 33,809 when it falls. Every
+frame of the bench met the rising arm, and the falling arm cannot be reached
+in this design. ``slot_phase`` and ``adc_clk`` in ``reset_control`` and the
+``pix_clk`` divider in ``readout`` are reset by ``core_rst_n`` alone, start
+at 0 and toggle at every ``clk`` edge, so ``pix_clk`` equals ``slot_phase``
+after every edge. A sample loads only in a slot, and frame done is set
+exactly 8 edges after the event edge of the frame's last sample, so
+``pix_clk`` rises at every frame-done edge. A soft reset keeps both
+dividers, ``rst_n`` restarts them together, and capture enable and the
+``adc_dco`` timing move a sample only by whole slots.
+
+``readout_status`` now ends with three attempts to move frame done by one
+edge against ``pix_clk``: a soft reset taken at an edge after which
+``adc_clk`` is 0, the same with ``adc_clk`` 1, and ``adc_dco`` one ``clk``
+period later with capture restarted by a write taken with ``adc_clk`` 1.
+Each following frame done is caught on ``irq`` with ``IRQ_ENABLE[0]`` and
+its first pixel is checked against its arm. The first frame on the falling
+arm has its ``STATUS.readout_done`` edge checked on ``irq`` with
+``IRQ_ENABLE[2]`` alone, and the run fails if no frame met the falling arm.
+On the design it fails as the analysis predicts
+(``make eco1-bench``, 683 s at 4 threads)::
+
+    bench: frame done after a soft reset taken with adc_clk 0 met the rising arm
+    bench: frame done after a soft reset taken with adc_clk 1 met the rising arm
+    bench: frame done after adc_dco one clk period later and capture enabled with adc_clk 1 met the rising arm
+    FAIL  bench        16 of 17 items passed, 683 s
+            fail run/test=readout_status,seed=12: BENCH FAIL frame done came with pix_clk rising after every lever, at clk edges 349892 (rising) 387176 (rising) 422354 (rising), so the falling arm was not met
+
+The three attempts take the run from 312,641 to 422,385 cycles (3.8 s in the
+command's run), and the other 11 runs pass. The run stays in the bench as a
+listed miss in ``signoff/pending``, with which ``make eco1-bench`` ends with
+``OPEN bench`` and ``SIGNOFF PARTIAL`` (737 s). Note that while that row
+stands, the verdict does not show a failure in the run's earlier checks
+either, so you must read the run's last lines. The mutant and coverage
+checks need every run to pass with no mutant on, so ``make eco1-mutants``
+(653 s) and ``make eco1-coverage`` (757 s) now stop with an error and give
+no figures::
+
+    ERROR mutants      0 of 1 items passed, 653 s
+            error run: with no mutant on, run test=readout_status,seed=12 of nefyn_lsr_tb does not pass on the RTL as Yosys reads it: BENCH FAIL frame done came with pix_clk rising after every lever, ...
+    ERROR coverage     1 of 2 items passed, 757 s
+            error run: run test=readout_status,seed=12 of nefyn_lsr_tb does not pass: BENCH FAIL frame done came with pix_clk rising after every lever, ...
+
+Before this change they gave 29 of 30 and 19 of 20 mutants caught, and 748
+of 748 lines and 305 of 305 branches covered. They are left failing rather
+than listed, since they measure nothing while the run fails.
+
+The probe ``tests/cases/eco1_probe/16-pix-clk-on-datapath-reset.patch``
+resets the ``pix_clk`` divider with the datapath, which lets a soft reset
+shift ``pix_clk`` against the slots. It was applied to the patched copy and
+run with the bench's Verilator command outside the command:
+
+.. list-table::
+   :header-rows: 1
+
+   * - patched copy
+     - frames on the falling arm
+     - ``readout_status``
+   * - as built
+     - 0 of 8
+     - fails, no frame on the falling arm
+   * - probe 16
+     - 5 of 6
+     - passes, with first pixels 22 and ``STATUS.readout_done`` 33,809 edges after falling-arm frame done
+   * - probe 16, ``READOUT_DONE_AFTER_FALLING`` set to 33,810
+     - 1 of 1
+     - fails at frame 0, ``set 33809 clk edges after its frame done, expected 33810``
+
+With probe 16 the first soft-reset attempt met the falling arm::
+
+    bench: frame done after a soft reset taken with adc_clk 0 met the falling arm
+    bench: STATUS.readout_done of the frame after a soft reset taken with adc_clk 0 set at clk edge 383703, 33809 edges after its frame done
+
+The other 11 runs also pass with probe 16, although *nefyn-lsr interface*
+states that ``pix_clk`` runs through a soft reset. No run checks that yet.
+
 What was not run
 ================
 
@@ -464,5 +545,5 @@ eco1-release`` on one build, not one uninterrupted call from an empty
 ``6d334cc``; the checks that ``a2119b2`` adds ran in CI and in the hand
 mutations, not in the release run. The hand mutations are applied and
 built by hand, not by make. The 33,809-edge arm of the ``readout_done`` set
-edge, which comes with a falling ``pix_clk`` at frame done, did not occur in
-the bench's frames.
+edge and the 22-edge arm of the first pixel cannot occur in the design and
+were checked only with probe 16.

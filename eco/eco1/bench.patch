@@ -84,7 +84,7 @@ diff --git a/tb/bench_status.svh b/tb/bench_status.svh
 new file mode 100644
 --- /dev/null
 +++ b/tb/bench_status.svh
-@@ -0,0 +1,395 @@
+@@ -0,0 +1,475 @@
 +// Readout status and interrupt
 +
 +  // Edges from frame done to STATUS.readout_done, by the pix_clk edge at
@@ -104,11 +104,13 @@ new file mode 100644
 +  bit irq_history[HISTORY];
 +  bit pix_clk_history[HISTORY];
 +  bit pix_fv_history[HISTORY];
++  bit adc_clk_history[HISTORY];
 +
 +  always @(negedge clk) begin
 +    irq_history[int'(cycle % HISTORY)] = irq;
 +    pix_clk_history[int'(cycle % HISTORY)] = pix_clk;
 +    pix_fv_history[int'(cycle % HISTORY)] = pix_fv;
++    adc_clk_history[int'(cycle % HISTORY)] = adc_clk;
 +  end
 +
 +  function automatic int history_index(longint edge_number);
@@ -479,6 +481,84 @@ new file mode 100644
 +    spi_write(ADDR_STATUS, 32'hFFFF_FFFF);
 +    spi_expect(ADDR_STATUS, 32'h0, STATUS_FIXED);
 +    $display("bench: ID reads 0x4C535202, IRQ_ENABLE holds bits 0 to 2 and reserved bits read 0");
++
++    // frame done with pix_clk falling
++    test_falling_arm();
++  endtask
++
++  // Earliest take edge for a write started now, with adc_clk at the given level after it
++  task automatic write_edge_at_adc_clk(input bit level, output longint take_edge);
++    @(negedge clk);
++    take_edge = next_write_edge() + 2;
++    if ((adc_clk ^ bit'((take_edge - cycle) % 2)) != level) begin
++      take_edge++;
++    end
++  endtask
++
++  task automatic write_at_adc_clk(input bit level, input bit [6:0] address, input bit [31:0] data,
++                                  output longint take_edge);
++    write_edge_at_adc_clk(level, take_edge);
++    write_taken_at(take_edge, address, data);
++    if (adc_clk_history[history_index(take_edge)] != level) begin
++      fail($sformatf("bench: adc_clk is %0d after clk edge %0d, where a write was aimed at adc_clk %0d",
++                     !level, take_edge, level));
++    end
++  endtask
++
++  // Move the frame-done edge by one clk cycle against pix_clk, in turn by a
++  // soft reset taken at either slot phase, and by adc_dco one clk period later
++  // with capture restarted at the other phase. The first frame that meets the
++  // falling arm has its first pixel and readout done checked, and the run fails
++  // if every frame met the rising arm.
++  task automatic test_falling_arm();
++    longint lever_edge;
++    longint frame_done_edge;
++    longint readout_edge;
++    string lever;
++    string seen;
++    bit falling_met;
++    falling_met = 1'b0;
++    seen = "";
++
++    for (int attempt = 0; attempt < 3 && !falling_met; attempt++) begin
++
++      // apply one lever
++      if (attempt < 2) begin
++        lever = $sformatf("a soft reset taken with adc_clk %0d", attempt);
++        write_at_adc_clk(bit'(attempt), ADDR_CONTROL, 32'h3, lever_edge);
++        lose_tracking("soft reset in the falling-arm run");
++        spi_write(ADDR_STATUS, 32'hF);
++        spi_write(ADDR_IRQ_ENABLE, 32'h1);
++      end else begin
++        lever = "adc_dco one clk period later and capture enabled with adc_clk 1";
++        spi_write(ADDR_STATUS, 32'hF);
++        dco_delay = dco_delay + period_ns;
++        spi_write(ADDR_CONTROL, 32'h0);
++        write_at_adc_clk(1'b1, ADDR_CONTROL, 32'h1, lever_edge);
++      end
++      $display("bench: %s at clk edge %0d", lever, lever_edge);
++
++      // see which arm the next frame done meets
++      catch_frame_done(lever_edge + 80_000, {"the frame after ", lever}, frame_done_edge);
++      if (finished) begin
++        return;
++      end
++      $display("bench: frame done after %s met the %s arm", lever, pix_clk_edge(frame_done_edge));
++      seen = {seen, $sformatf(" %0d (%s)", frame_done_edge, pix_clk_edge(frame_done_edge))};
++      falling_met = !pix_clk_rose_at(frame_done_edge);
++
++      // check readout done on the falling arm with IRQ_ENABLE[2] alone
++      if (falling_met) begin
++        write_irq_change(ADDR_IRQ_ENABLE, 32'h4, 1'b0, "IRQ_ENABLE[0] written 0 with STATUS.frame_done set");
++        spi_write(ADDR_STATUS, 32'h1);
++        catch_readout_done(frame_done_edge, {"the frame after ", lever}, readout_edge);
++      end
++    end
++
++    if (!falling_met) begin
++      fail($sformatf("frame done came with pix_clk rising after every lever, at clk edges%s, so the falling arm was not met",
++                     seen));
++    end
 +  endtask
 diff --git a/tb/bench_tests.svh b/tb/bench_tests.svh
 --- a/tb/bench_tests.svh
