@@ -57,7 +57,7 @@ early: place
 # Release 1.0's bench runs on its frozen sources, and mutants and coverage on ECO 1's
 # patched copy, which is the design that changes. ECO 1's bench, mutants and coverage
 # are three parts, so that their three bench builds run side by side.
-CI_SOURCE_CHECKS = bench eco1-sources eco1-bench eco1-mutants eco1-coverage eco1-sources-fault-check latency latency-fault-check xcheck xcheck-fault-check \
+CI_SOURCE_CHECKS = bench eco1-sources eco1-bench eco1-mutants eco1-coverage eco1-sources-fault-check eco1-phase-proof eco1-phase-proof-fault-check latency latency-fault-check xcheck xcheck-fault-check \
 	mutant-proofs mutant-proofs-fault-check sum-bound-fault-check
 CI_PLACED_CHECKS = early check-floorplan check-floorplan-bad utilization utilization-fault-check layers-placed \
 	pads-fault-check

@@ -221,9 +221,11 @@ line. A frame is made of 128 lines of 132 pixel clocks each.
      - 516 at least
 
 ``pix_data`` is 0 whenever ``pix_lv`` is 0. A pixel that took no sample reads
-0. The first pixel of a frame reaches ``pix_data`` at the 21st or 22nd ``clk``
-edge after the edge at which that frame's ``STATUS.frame_done`` is set,
-depending on the ``pix_clk`` phase. ``pix_clk`` runs whenever the chip is out
+0. The first pixel of a frame reaches ``pix_data`` at the 21st ``clk`` edge
+after the edge at which that frame's ``STATUS.frame_done`` is set.
+``pix_clk`` and the sample slots come from one divider, so ``pix_clk`` rises
+at every frame-done edge, and neither a soft reset, capture enable nor the
+``adc_dco`` timing changes that. ``pix_clk`` runs whenever the chip is out
 of ``rst_n`` reset, also between frames and during a soft reset.
 
 
@@ -459,14 +461,13 @@ Notes on the fields:
   after you set ``dither_enable`` can compare two frames taken without dither.
 * ``FRAME_SAMPLES`` and ``FRAME_COUNT`` are latched at frame done.
   ``ENERGY_LOW`` and ``ENERGY_HIGH`` are latched together at the end of each
-  readout, 33,808 or 33,809 ``clk`` cycles after that frame's frame done. If
+  readout, 33,808 ``clk`` cycles after that frame's frame done. If
   you read both soon after the frame-done interrupt, they belong to the same
   frame.
 * ``STATUS.readout_done`` (from release 1.1) is set at the ``clk`` edge at
   which ``ENERGY_LOW`` and ``ENERGY_HIGH`` take the energy of a finished
-  readout, the same edge as above: 33,808 or 33,809 edges after the edge at
-  which that frame's ``STATUS.frame_done`` is set, depending on the
-  ``pix_clk`` phase. Once it is 1, both registers hold that frame's energy
+  readout, the same edge as above: 33,808 edges after the edge at which
+  that frame's ``STATUS.frame_done`` is set. Once it is 1, both registers hold that frame's energy
   until the next readout ends, which is at least 34,816 cycles later. A
   readout that a soft reset or ``rst_n`` cuts short does not set it. Like
   the other W1C bits, a write of 1 to bit 3 clears it, a write of 0 leaves

@@ -368,7 +368,7 @@ cycle in each macro, in 2048 cycles. ``STATUS.clear_busy`` is 1 meanwhile and
 the FIFO stays in reset until the clear ends.
 
 The minimum length of 17408 samples takes at least 34816 cycles. The readout
-of a frame ends when ``ENERGY`` latches, at most 8 + 33,809 = 33,817 cycles
+of a frame ends when ``ENERGY`` latches, 8 + 33,808 = 33,816 cycles
 after the event edge of the frame's last sample (*nefyn-lsr interface*,
 section Registers), which keeps it within the next frame.
 

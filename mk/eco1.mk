@@ -178,3 +178,29 @@ eco1-sources-fault-check:
 	@grep "does not apply exactly" $(ECO1)/sources_fault.log
 	@rm -rf $(ECO1)/src_fault $(ECO1)/src_fault.new.*
 	@echo "eco1: the patch step rejects a patch that needs an offset"
+
+# Pixel clock phase at frame done, proved on the patched sources
+# pix_clk and the sample slots share one divider, so frame done always comes
+# with pix_clk rising and the readout_done edge has one offset.
+ECO1_PHASE = $(ECO1)/phase
+
+.PHONY: eco1-phase-proof eco1-phase-proof-fault-check
+eco1-phase-proof: eco1-sources
+	@mkdir -p $(ECO1_PHASE)
+	ECO1_RTL=$(ECO1_SRC)/rtl tests/phase/prove_phase.sh slots $(ECO1_PHASE)/slots
+	ECO1_RTL=$(ECO1_SRC)/rtl tests/phase/prove_phase.sh done $(ECO1_PHASE)/done
+
+# The same proofs must break on loads between slots and on a divider that a
+# soft reset restarts
+eco1-phase-proof-fault-check: eco1-sources
+	@mkdir -p $(ECO1_PHASE)
+	@for bad in done_any_cycle slots_pix_on_datapath; do \
+	  if ECO1_RTL=$(ECO1_SRC)/rtl tests/phase/prove_phase.sh $$bad $(ECO1_PHASE)/$$bad > $(ECO1_PHASE)/$$bad.log 2>&1; then \
+	    echo "phase: $$bad proved, but it must fail"; exit 1; \
+	  fi; \
+	  if ! grep -q "is broken in a reachable state" $(ECO1_PHASE)/$$bad.log; then \
+	    tail -n 3 $(ECO1_PHASE)/$$bad.log; echo "phase: $$bad gave no counterexample"; exit 1; \
+	  fi; \
+	  grep "was asserted" $(ECO1_PHASE)/$$bad.log; \
+	  echo "phase: the proof rejects $$bad"; \
+	done
