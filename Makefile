@@ -37,6 +37,7 @@ help:
 	@echo "make eco1-synth | eco1-cones | eco1 | eco1-gds   ECO 1 on the routed release 1.0 database"
 	@echo "make eco1-signoff | eco1-own-checks | eco1-release   ECO 1's sign-off, own checks and release 1.1 views"
 	@echo "make eco1-drc-release1   the kit's extra DRC rules on release 1.0's GDS"
+	@echo "make eco1-phase-proof | eco1-phase-proof-fault-check   pix_clk phase at frame done, proved, and its bad inputs"
 	@echo "make ci        everything that CI runs"
 
 # Run the function checks that need only the sources
@@ -106,7 +107,7 @@ ci-parts: $(CI_PARTS:%=ci-%)
 # Order the parts
 # A fault check that writes the same build folder or log as its check runs after it.
 $(CI_PLACED_CHECKS:%=ci-%): ci-place
-ci-eco1-bench ci-eco1-mutants ci-eco1-coverage: ci-eco1-sources
+ci-eco1-bench ci-eco1-mutants ci-eco1-coverage ci-eco1-phase-proof ci-eco1-phase-proof-fault-check: ci-eco1-sources
 ci-latency-fault-check: ci-latency
 ci-utilization-fault-check: ci-utilization
 
