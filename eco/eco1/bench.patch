@@ -84,16 +84,12 @@ diff --git a/tb/bench_status.svh b/tb/bench_status.svh
 new file mode 100644
 --- /dev/null
 +++ b/tb/bench_status.svh
-@@ -0,0 +1,475 @@
+@@ -0,0 +1,483 @@
 +// Readout status and interrupt
 +
-+  // Edges from frame done to STATUS.readout_done, by the pix_clk edge at
-+  // frame done. The first pixel comes 21 edges after a rising edge and 22
-+  // after a falling one, and the readout ends a fixed 33,787 edges later.
-+  localparam int READOUT_DONE_AFTER_RISING = 33808;
-+  localparam int READOUT_DONE_AFTER_FALLING = 33809;
-+  localparam int FIRST_PIXEL_AFTER_RISING = 21;
-+  localparam int FIRST_PIXEL_AFTER_FALLING = 22;
++  // edges after frame done
++  localparam int FIRST_PIXEL_EDGES = 21;
++  localparam int READOUT_DONE_EDGES = 33808;
 +
 +  // STATUS bits that a read can predict, all but filling_buffer
 +  localparam bit [31:0] STATUS_FIXED = 32'hFFFF_FDFF;
@@ -126,15 +122,15 @@ new file mode 100644
 +    end
 +  endtask
 +
-+  function automatic bit pix_clk_rose_at(longint edge_number);
-+    return pix_clk_history[history_index(edge_number)];
-+  endfunction
-+
 +  function automatic string pix_clk_edge(longint edge_number);
-+    if (pix_clk_rose_at(edge_number)) begin
-+      return "rising";
++    bit previous;
++    bit level;
++    previous = pix_clk_history[history_index(edge_number - 1)];
++    level = pix_clk_history[history_index(edge_number)];
++    if (previous == level) begin
++      return $sformatf("stopped at %0d", level);
 +    end
-+    return "falling";
++    return level ? "rising" : "falling";
 +  endfunction
 +
 +  function automatic void check_in_readout(longint edge_number, string what);
@@ -218,29 +214,44 @@ new file mode 100644
 +    set_edge = cycle - 1;
 +  endtask
 +
-+  // The first pixel follows frame done by 21 or 22 edges, by the pix_clk phase
++  // Check the pix_clk phase at frame done and the first pixel after it
 +  task automatic check_first_pixel(longint frame_done_edge, string what);
 +    longint first_pixel;
-+    int expected;
++    string phase;
 +    wait_past(frame_done_edge + 30);
-+    if (pix_clk_history[history_index(frame_done_edge)] == pix_clk_history[history_index(frame_done_edge - 1)]) begin
-+      fail("pix_clk did not toggle at frame done");
++    phase = pix_clk_edge(frame_done_edge);
++    if (phase != "rising") begin
++      fail($sformatf("frame done of %s at clk edge %0d came with pix_clk %s, but pix_clk must rise at every frame-done edge",
++                     what, frame_done_edge, phase));
 +      return;
 +    end
-+    expected = pix_clk_rose_at(frame_done_edge) ? FIRST_PIXEL_AFTER_RISING : FIRST_PIXEL_AFTER_FALLING;
 +    first_pixel = -1;
 +    for (longint e = frame_done_edge + 30; e >= frame_done_edge; e--) begin
 +      if (pix_fv_history[history_index(e)]) begin
 +        first_pixel = e;
 +      end
 +    end
-+    if (first_pixel - frame_done_edge != longint'(expected)) begin
++    if (first_pixel - frame_done_edge != longint'(FIRST_PIXEL_EDGES)) begin
 +      fail($sformatf("the first pixel of %s came %0d clk edges after its frame done, expected %0d", what,
-+                     first_pixel - frame_done_edge, expected));
++                     first_pixel - frame_done_edge, FIRST_PIXEL_EDGES));
 +      return;
 +    end
-+    $display("bench: %s done at clk edge %0d, pix_clk %s there, first pixel %0d edges later", what, frame_done_edge,
-+             pix_clk_edge(frame_done_edge), expected);
++    $display("bench: %s done at clk edge %0d, pix_clk rising there, first pixel %0d edges later", what,
++             frame_done_edge, FIRST_PIXEL_EDGES);
++  endtask
++
++  // Check that pix_clk toggles at every clk edge of a soft reset
++  // The window runs from before W to past the FIFO release at W + 2067.
++  task automatic check_pix_clk_runs(longint reset_edge, string what);
++    wait_past(reset_edge + 2070);
++    for (longint e = reset_edge - 2; e <= reset_edge + 2070; e++) begin
++      if (pix_clk_history[history_index(e)] == pix_clk_history[history_index(e - 1)]) begin
++        fail($sformatf("pix_clk %s at clk edge W + (%0d) of %s, where W took the soft reset, but it must toggle at every edge",
++                       pix_clk_edge(e), e - reset_edge, what));
++        return;
++      end
++    end
++    $display("bench: pix_clk toggled at every clk edge from W - 2 to W + 2070 of %s", what);
 +  endtask
 +
 +  // Frame done on irq with IRQ_ENABLE[0] alone
@@ -268,25 +279,19 @@ new file mode 100644
 +    check_first_pixel(frame_done_edge, what);
 +  endtask
 +
-+  function automatic int readout_done_offset(longint frame_done_edge);
-+    return pix_clk_rose_at(frame_done_edge) ? READOUT_DONE_AFTER_RISING : READOUT_DONE_AFTER_FALLING;
-+  endfunction
-+
 +  // Readout done on irq with IRQ_ENABLE[2] alone
 +  task automatic catch_readout_done(input longint frame_done_edge, input string what, output longint set_edge);
-+    int expected;
-+    expected = readout_done_offset(frame_done_edge);
-+    wait_irq_rise(frame_done_edge + expected + 5000, {"readout done of ", what}, set_edge);
++    wait_irq_rise(frame_done_edge + READOUT_DONE_EDGES + 5000, {"readout done of ", what}, set_edge);
 +    if (finished) begin
 +      return;
 +    end
-+    if (set_edge - frame_done_edge != longint'(expected)) begin
-+      fail($sformatf("STATUS.readout_done of %s set %0d clk edges after its frame done, expected %0d with pix_clk %s at frame done",
-+                     what, set_edge - frame_done_edge, expected, pix_clk_edge(frame_done_edge)));
++    if (set_edge - frame_done_edge != longint'(READOUT_DONE_EDGES)) begin
++      fail($sformatf("STATUS.readout_done of %s set %0d clk edges after its frame done, expected %0d", what,
++                     set_edge - frame_done_edge, READOUT_DONE_EDGES));
 +      return;
 +    end
 +    $display("bench: STATUS.readout_done of %s set at clk edge %0d, %0d edges after its frame done", what, set_edge,
-+             expected);
++             READOUT_DONE_EDGES);
 +  endtask
 +
 +  task automatic read_energy(input string what, output bit [35:0] energy);
@@ -389,7 +394,7 @@ new file mode 100644
 +    write_irq_steady(ADDR_IRQ_ENABLE, 32'h4, 1'b0, "IRQ_ENABLE written 0x4 with STATUS clear");
 +
 +    // ENERGY still holds frame 0 shortly before frame 1's readout ends
-+    readout_edge = frame_done_edge + readout_done_offset(frame_done_edge);
++    readout_edge = frame_done_edge + READOUT_DONE_EDGES;
 +    spi_taken_at(1'b0, readout_edge - 720, ADDR_ENERGY_LOW, 32'h0, value);
 +    if (value != energy_before[31:0]) begin
 +      fail($sformatf("ENERGY_LOW reads 0x%08h 720 edges before frame 1's readout ends, frame 0 gave 0x%08h", value,
@@ -421,6 +426,7 @@ new file mode 100644
 +    end
 +    expect_irq_steady(reset_edge - 2, reset_edge + 2067, 1'b1, "a soft reset with STATUS.readout_done set");
 +    $display("bench: a soft reset kept STATUS.readout_done and irq, and cleared ENERGY");
++    check_pix_clk_runs(reset_edge, "the first soft reset");
 +    write_irq_change(ADDR_STATUS, 32'h8, 1'b0, "STATUS.readout_done cleared after a soft reset");
 +
 +    // the cut readout sets nothing before the next frame done
@@ -434,6 +440,7 @@ new file mode 100644
 +    lose_tracking("soft reset in the status run");
 +    check_in_readout(reset_edge, "the second soft reset");
 +    spi_expect(ADDR_STATUS, 32'h100, STATUS_FIXED);
++    check_pix_clk_runs(reset_edge, "the second soft reset");
 +    expect_frame_done_alone(reset_edge + 40_000, "frame 0 after the second soft reset", frame_done_edge);
 +    $display("bench: no readout cut by a soft reset set STATUS.readout_done");
 +
@@ -482,8 +489,8 @@ new file mode 100644
 +    spi_expect(ADDR_STATUS, 32'h0, STATUS_FIXED);
 +    $display("bench: ID reads 0x4C535202, IRQ_ENABLE holds bits 0 to 2 and reserved bits read 0");
 +
-+    // frame done with pix_clk falling
-+    test_falling_arm();
++    // frame done after each lever
++    test_levers();
 +  endtask
 +
 +  // Earliest take edge for a write started now, with adc_clk at the given level after it
@@ -505,60 +512,61 @@ new file mode 100644
 +    end
 +  endtask
 +
-+  // Move the frame-done edge by one clk cycle against pix_clk, in turn by a
-+  // soft reset taken at either slot phase, and by adc_dco one clk period later
-+  // with capture restarted at the other phase. The first frame that meets the
-+  // falling arm has its first pixel and readout done checked, and the run fails
-+  // if every frame met the rising arm.
-+  task automatic test_falling_arm();
++  task automatic soft_reset_at_adc_clk(input bit level, input string what, output longint reset_edge);
++    write_at_adc_clk(level, ADDR_CONTROL, 32'h3, reset_edge);
++    lose_tracking({what, " in the lever run"});
++    spi_write(ADDR_STATUS, 32'hF);
++    spi_write(ADDR_IRQ_ENABLE, 32'h1);
++    check_pix_clk_runs(reset_edge, what);
++  endtask
++
++  // Try to move frame done by one clk edge against pix_clk
++  // The readout of the second lever's frame runs on through the third lever,
++  // because capture disable leaves the readout alone, so its
++  // STATUS.readout_done edge is caught there without another frame.
++  task automatic test_levers();
++    string lever[3];
 +    longint lever_edge;
 +    longint frame_done_edge;
 +    longint readout_edge;
-+    string lever;
-+    string seen;
-+    bit falling_met;
-+    falling_met = 1'b0;
-+    seen = "";
++    lever = '{"a soft reset taken with adc_clk 0", "a soft reset taken with adc_clk 1",
++              "adc_dco one clk period later and capture enabled with adc_clk 1"};
 +
-+    for (int attempt = 0; attempt < 3 && !falling_met; attempt++) begin
-+
-+      // apply one lever
-+      if (attempt < 2) begin
-+        lever = $sformatf("a soft reset taken with adc_clk %0d", attempt);
-+        write_at_adc_clk(bit'(attempt), ADDR_CONTROL, 32'h3, lever_edge);
-+        lose_tracking("soft reset in the falling-arm run");
-+        spi_write(ADDR_STATUS, 32'hF);
-+        spi_write(ADDR_IRQ_ENABLE, 32'h1);
-+      end else begin
-+        lever = "adc_dco one clk period later and capture enabled with adc_clk 1";
-+        spi_write(ADDR_STATUS, 32'hF);
-+        dco_delay = dco_delay + period_ns;
-+        spi_write(ADDR_CONTROL, 32'h0);
-+        write_at_adc_clk(1'b1, ADDR_CONTROL, 32'h1, lever_edge);
-+      end
-+      $display("bench: %s at clk edge %0d", lever, lever_edge);
-+
-+      // see which arm the next frame done meets
-+      catch_frame_done(lever_edge + 80_000, {"the frame after ", lever}, frame_done_edge);
++    // soft reset with either adc_clk level after it
++    for (int i = 0; i < 2; i++) begin
++      soft_reset_at_adc_clk(bit'(i), lever[i], lever_edge);
++      catch_frame_done(lever_edge + 80_000, {"the frame after ", lever[i]}, frame_done_edge);
 +      if (finished) begin
 +        return;
 +      end
-+      $display("bench: frame done after %s met the %s arm", lever, pix_clk_edge(frame_done_edge));
-+      seen = {seen, $sformatf(" %0d (%s)", frame_done_edge, pix_clk_edge(frame_done_edge))};
-+      falling_met = !pix_clk_rose_at(frame_done_edge);
-+
-+      // check readout done on the falling arm with IRQ_ENABLE[2] alone
-+      if (falling_met) begin
-+        write_irq_change(ADDR_IRQ_ENABLE, 32'h4, 1'b0, "IRQ_ENABLE[0] written 0 with STATUS.frame_done set");
-+        spi_write(ADDR_STATUS, 32'h1);
-+        catch_readout_done(frame_done_edge, {"the frame after ", lever}, readout_edge);
-+      end
++      $display("bench: lever %0d, %s at clk edge %0d: passed, frame done at clk edge %0d with pix_clk rising, first pixel %0d edges later",
++               i + 1, lever[i], lever_edge, frame_done_edge, FIRST_PIXEL_EDGES);
 +    end
 +
-+    if (!falling_met) begin
-+      fail($sformatf("frame done came with pix_clk rising after every lever, at clk edges%s, so the falling arm was not met",
-+                     seen));
++    // readout done of lever 2's frame on IRQ_ENABLE[2] alone
++    write_irq_change(ADDR_IRQ_ENABLE, 32'h4, 1'b0, "IRQ_ENABLE[0] written 0 with STATUS.frame_done set");
++    spi_write(ADDR_STATUS, 32'h1);
++
++    // adc_dco later and capture restarted
++    dco_delay = dco_delay + period_ns;
++    spi_write(ADDR_CONTROL, 32'h0);
++    write_at_adc_clk(1'b1, ADDR_CONTROL, 32'h1, lever_edge);
++    $display("bench: %s at clk edge %0d", lever[2], lever_edge);
++
++    catch_readout_done(frame_done_edge, {"the frame after ", lever[1]}, readout_edge);
++    if (finished) begin
++      return;
 +    end
++    $display("bench: lever 2, %s: STATUS.readout_done %0d edges after its frame done", lever[1], READOUT_DONE_EDGES);
++
++    // next frame done on IRQ_ENABLE[0] alone
++    write_irq_change(ADDR_IRQ_ENABLE, 32'h1, 1'b0, "IRQ_ENABLE[2] written 0 with STATUS.readout_done set");
++    catch_frame_done(lever_edge + 80_000, {"the frame after ", lever[2]}, frame_done_edge);
++    if (finished) begin
++      return;
++    end
++    $display("bench: lever 3, %s at clk edge %0d: passed, frame done at clk edge %0d with pix_clk rising, first pixel %0d edges later",
++             lever[2], lever_edge, frame_done_edge, FIRST_PIXEL_EDGES);
 +  endtask
 diff --git a/tb/bench_tests.svh b/tb/bench_tests.svh
 --- a/tb/bench_tests.svh
