@@ -455,32 +455,19 @@ with the same two survivors, and coverage is 100% of 748 lines and 305
 branches. ``eco1-mutants`` is the longest part, and most of it is the
 mutated bench's build, so the margin to 20 minutes is small.
 
-The falling pix_clk arm
-=======================
+Pixel clock phase at frame done
+==============================
 
-*nefyn-lsr interface* gives two arms for the first pixel and for
+*nefyn-lsr interface* used to give two cases for the first pixel and for
 ``STATUS.readout_done``: 21 and 33,808 edges after frame done when
-``pix_clk`` rises at the frame-done edge, 22 and 33,809 when it falls. Every
-frame of the bench met the rising arm, and the falling arm cannot be reached
-in this design. ``slot_phase`` and ``adc_clk`` in ``reset_control`` and the
-``pix_clk`` divider in ``readout`` are reset by ``core_rst_n`` alone, start
-at 0 and toggle at every ``clk`` edge, so ``pix_clk`` equals ``slot_phase``
-after every edge. A sample loads only in a slot, and frame done is set
-exactly 8 edges after the event edge of the frame's last sample, so
-``pix_clk`` rises at every frame-done edge. A soft reset keeps both
-dividers, ``rst_n`` restarts them together, and capture enable and the
-``adc_dco`` timing move a sample only by whole slots.
-
-``readout_status`` now ends with three attempts to move frame done by one
-edge against ``pix_clk``: a soft reset taken at an edge after which
-``adc_clk`` is 0, the same with ``adc_clk`` 1, and ``adc_dco`` one ``clk``
-period later with capture restarted by a write taken with ``adc_clk`` 1.
-Each following frame done is caught on ``irq`` with ``IRQ_ENABLE[0]`` and
-its first pixel is checked against its arm. The first frame on the falling
-arm has its ``STATUS.readout_done`` edge checked on ``irq`` with
-``IRQ_ENABLE[2]`` alone, and the run fails if no frame met the falling arm.
-On the design it fails as the analysis predicts
-(``make eco1-bench``, 683 s at 4 threads)::
+``pix_clk`` rises at the frame-done edge, and 22 and 33,809 when it falls.
+The bench of the release 1.1 run accepted both and met only the first. To
+reach the second, ``readout_status`` was given three levers at its end: a
+soft reset taken at an edge after which ``adc_clk`` is 0, the same with
+``adc_clk`` 1, and ``adc_dco`` one ``clk`` period later with capture
+restarted by a write taken with ``adc_clk`` 1. That form of the run failed
+on the design (``make eco1-bench``, 683 s at 4 threads), because every frame
+still met the rising case::
 
     bench: frame done after a soft reset taken with adc_clk 0 met the rising arm
     bench: frame done after a soft reset taken with adc_clk 1 met the rising arm
@@ -488,53 +475,74 @@ On the design it fails as the analysis predicts
     FAIL  bench        16 of 17 items passed, 683 s
             fail run/test=readout_status,seed=12: BENCH FAIL frame done came with pix_clk rising after every lever, at clk edges 349892 (rising) 387176 (rising) 422354 (rising), so the falling arm was not met
 
-The three attempts take the run from 312,641 to 422,385 cycles (3.8 s in the
-command's run), and the other 11 runs pass. The run stays in the bench as a
-listed miss in ``signoff/pending``, with which ``make eco1-bench`` ends with
-``OPEN bench`` and ``SIGNOFF PARTIAL`` (737 s). Note that while that row
-stands, the verdict does not show a failure in the run's earlier checks
-either, so you must read the run's last lines. The mutant and coverage
-checks need every run to pass with no mutant on, so ``make eco1-mutants``
-(653 s) and ``make eco1-coverage`` (757 s) now stop with an error and give
-no figures::
+While it failed, ``make eco1-mutants`` and ``make eco1-coverage`` stopped
+with an error and gave no figures, since both need every run to pass with no
+mutant on.
 
-    ERROR mutants      0 of 1 items passed, 653 s
-            error run: with no mutant on, run test=readout_status,seed=12 of nefyn_lsr_tb does not pass on the RTL as Yosys reads it: BENCH FAIL frame done came with pix_clk rising after every lever, ...
-    ERROR coverage     1 of 2 items passed, 757 s
-            error run: run test=readout_status,seed=12 of nefyn_lsr_tb does not pass: BENCH FAIL frame done came with pix_clk rising after every lever, ...
+The falling case cannot occur. ``slot_phase`` and ``adc_clk`` in
+``reset_control`` and the ``pix_clk`` divider in ``readout`` are reset by
+``core_rst_n`` alone and toggle at every ``clk`` edge, so ``pix_clk`` equals
+``slot_phase`` after every edge. A sample loads only in a slot, and frame
+done is set exactly 8 edges after the event edge of the frame's last sample.
+A soft reset keeps both dividers, ``rst_n`` restarts them together, and
+capture enable and the ``adc_dco`` timing move a sample only by whole slots.
+The interface text was therefore wrong to offer two cases, and it now gives
+one: the first pixel 21 edges and ``STATUS.readout_done`` 33,808 edges after
+frame done, with ``pix_clk`` rising at every frame-done edge. The plan's
+bound on the readout's end becomes 8 + 33,808 = 33,816 cycles after the last
+sample's event edge. The design is the same in releases 1.0 and 1.1.
 
-Before this change they gave 29 of 30 and 19 of 20 mutants caught, and 748
-of 748 lines and 305 of 305 branches covered. They are left failing rather
-than listed, since they measure nothing while the run fails.
+``make eco1-phase-proof`` proves this on the patched sources with a harness
+of ``reset_control``, ``frame_control`` and ``readout``, whose inputs
+(``rst_n``, ``test_mode``, soft reset, capture enable, overrun, the FIFO's
+load requests and the frame length) are free, with loads allowed only in
+sample slots as ``adc_capture`` allows them. ABC's PDR proves that
+``pix_clk`` equals ``slot_phase`` in every reachable state, and, after
+signal correspondence merges the two registers, that ``pix_clk`` is low
+whenever ``frame_done`` is high, which makes it rise at the edge that sets
+``STATUS.frame_done``. ``make eco1-phase-proof-fault-check`` must see both
+properties broken: loads between slots break the second (counterexample in
+frame 17,415, 90 s), and a ``pix_clk`` divider on the datapath reset breaks
+the first (frame 3). Both targets run in CI.
 
-The probe ``tests/cases/eco1_probe/16-pix-clk-on-datapath-reset.patch``
-resets the ``pix_clk`` divider with the datapath, which lets a soft reset
-shift ``pix_clk`` against the slots. It was applied to the patched copy and
-run with the bench's Verilator command outside the command:
+``readout_status`` keeps the three levers and now expects one case. A frame
+done with ``pix_clk`` falling or stopped fails the run, every first pixel
+must come 21 edges and every ``STATUS.readout_done`` 33,808 edges after
+frame done, and after every soft reset of the run ``pix_clk`` must toggle at
+each edge from two edges before the write to 2,070 edges after it. From the
+passing run (``make eco1-bench``, 669 s at 4 threads)::
+
+    bench: lever 1, a soft reset taken with adc_clk 0 at clk edge 312987: passed, frame done at clk edge 349892 with pix_clk rising, first pixel 21 edges later
+    bench: lever 2, a soft reset taken with adc_clk 1 at clk edge 350270: passed, frame done at clk edge 387176 with pix_clk rising, first pixel 21 edges later
+    bench: STATUS.readout_done of the frame after a soft reset taken with adc_clk 1 set at clk edge 420984, 33808 edges after its frame done
+    bench: lever 3, adc_dco one clk period later and capture enabled with adc_clk 1 at clk edge 388606: passed, frame done at clk edge 422354 with pix_clk rising, first pixel 21 edges later
+    PASS  bench        17 of 17 items passed, 669 s
+
+The run grows from 312,641 to 422,385 cycles. Mutants are 29 of 30 and 19 of
+20 again with the same survivors (916 s), and coverage is 748 of 748 lines
+and 305 of 305 branches (691 s), each at 4 threads beside the release run.
+
+The new checks were seen to fail on bad inputs, built and run with the
+bench's own script (``tb/run.sh test=readout_status``) on scratch copies of
+the patched sources:
 
 .. list-table::
    :header-rows: 1
 
-   * - patched copy
-     - frames on the falling arm
+   * - copy
      - ``readout_status``
-   * - as built
-     - 0 of 8
-     - fails, no frame on the falling arm
-   * - probe 16
-     - 5 of 6
-     - passes, with first pixels 22 and ``STATUS.readout_done`` 33,809 edges after falling-arm frame done
-   * - probe 16, ``READOUT_DONE_AFTER_FALLING`` set to 33,810
-     - 1 of 1
-     - fails at frame 0, ``set 33809 clk edges after its frame done, expected 33810``
+   * - probe 16 (``tests/cases/eco1_probe``), the ``pix_clk`` divider reset with the datapath
+     - fails at frame 0: ``frame done of frame 0 at clk edge 38329 came with pix_clk falling, but pix_clk must rise at every frame-done edge``
+   * - probe 16, with a soft reset added before frame 0 in that copy's bench
+     - fails: ``pix_clk stopped at 0 at clk edge W + (2) of a soft reset before frame 0``
+   * - the expected ``STATUS.readout_done`` offset set to 33,809
+     - fails at frame 0: ``set 33808 clk edges after its frame done, expected 33809``
 
-With probe 16 the first soft-reset attempt met the falling arm::
-
-    bench: frame done after a soft reset taken with adc_clk 0 met the falling arm
-    bench: STATUS.readout_done of the frame after a soft reset taken with adc_clk 0 set at clk edge 383703, 33809 edges after its frame done
-
-The other 11 runs also pass with probe 16, although *nefyn-lsr interface*
-states that ``pix_clk`` runs through a soft reset. No run checks that yet.
+With the two-case bench of commit ``9f66b3a``, all 12 runs passed with probe
+16 applied, although the interface states that ``pix_clk`` runs through a
+soft reset. The release 1.1
+run used the bench of commit ``805ffff``, which accepted either case; the
+one-case bench and the proof came after it and leave the design as it is.
 
 What was not run
 ================
