@@ -7,8 +7,9 @@ ECO 1 adds ``STATUS.readout_done``, ``IRQ_ENABLE[2]`` and the ``ID`` value
 section ECO 1. This record covers the patch, the ECO stage, its sign-off, the
 own checks on the ECO database and the release 1.1 run. Unless a section
 says otherwise, the figures come from the release 1.1 run, ``make signoff``
-on a clean clone with ``build/`` empty (section The release 1.1 run), and
-the ECO stage's lines are the same as those of the earlier kept build.
+on a clean clone of commit ``805ffff`` with ``build/`` empty (section The
+release 1.1 run). Its figures are the same as those of the earlier calls on
+the kept build and on commit ``6d334cc``.
 
 The patch
 =========
@@ -158,9 +159,9 @@ Sign-off of ECO 1
 =================
 
 ``signoff run signoff/nefyn_lsr_eco1.toml --record`` in the release 1.1 run
-(``build/signoff/eco1``, 4,401 s at 8 threads) ended::
+(``build/signoff/eco1``, 4,734 s at 8 threads) ended::
 
-    OPEN  routing      5 of 6 items passed, 1937 s
+    OPEN  routing      5 of 6 items passed, 2734 s
             fail top_layer: 60 nets above Metal5: adc_clk on TopMetal2 at 105.000 721.000 um, ...
     SIGNOFF OPEN nefyn_lsr_eco1 (not signed off): 29 passed; open: routing; not applicable: rebuilt, levels, faults, record
 
@@ -290,7 +291,7 @@ The kit's extra DRC rules on release 1.0
 (``build/signoff/drc_extra_release1``). The release 1.1 run gave the same
 markers as the earlier run on the kept build::
 
-    FAIL  drc          3 of 4 items passed, 4176 s
+    FAIL  drc          3 of 4 items passed, 3181 s
             fail rule/M2Fil.b: 94416 of 'Min. Metal2:filler space = 0.42' at (1267.50, 1828.40) in nefyn_lsr, (3268.50, 1828.40) in nefyn_lsr, (577.50, 1828.40) in nefyn_lsr and 94413 more
 
 Release 1.0's second Metal2 fill pass has 2 x 1 um boxes at a pitch of 1.4 um,
@@ -337,94 +338,91 @@ with the same figures as on the earlier kept build:
 The release 1.1 run
 ===================
 
-``make signoff NUM_CORES=8`` was started on a clean clone of commit
-``ed95abc`` with an empty ``build/`` at 05:27 UTC. It rebuilt release 1.0 to
-the finished GDS by 06:34 (67 minutes) and applied the ECO, but two faults
-stopped it:
-
-- ECO 1's report and GDS steps ran as one call of the flow's make, which
-  inherited the jobserver of ``make signoff``'s three parallel sign-off
-  targets. The GDS merge therefore started before the report step had
-  written ``6_final.def`` and failed (``Unable to open file ... 6_final.def``).
-- Release 1.0's sign-off run was killed by the kernel's out-of-memory killer
-  at 07:06. A sign-off run holds about 17 GB and its DRC decks about 10 GB
-  more, and at that time a second sign-off run of the kept build, a CI trial
-  and the extra DRC run on release 1.0's GDS were sharing the 47 GB machine.
-
-Commit ``6d334cc`` runs the report and GDS steps in two ``-j1`` calls and
-orders ``make signoff`` so that no two sign-off runs share the machine: the
-ECO stage runs beside release 1.0's sign-off, release 1.0's own checks and
-hand-off views beside ECO 1's sign-off, and the extra DRC rules on release
-1.0's GDS beside ECO 1's own checks. The first run was stopped at 07:10, the
-clone was moved to ``6d334cc``, and ``make signoff NUM_CORES=8`` was started
-again at 07:11 in the same ``build/``. Its flow stages were kept, because
-their inputs' content had not changed (``flow: yosys kept`` up to
-``flow: finish kept``); the ECO stage, both sign-off runs, every own check
-and the hand-off views were made afresh. Release 1.1 is therefore built from
-commit ``6d334cc``, apart from the release views that ``a67a784`` fixes,
-and the run is two calls of ``make signoff`` and one of ``make eco1-release``
-on one build, not one uninterrupted call.
-
-Times of the second call, from its log:
+``make signoff NUM_CORES=8`` ran on a clean clone of commit ``805ffff``
+with an empty ``build/``, with the specification's locked limits beside the
+clone, from 11:28:31 to 16:04:11 UTC. It ended with exit status 0 after
+16,540 s (4 h 36 min), in one call. For most of that time other runs of at
+most 4 threads shared the machine (the bench, mutant and coverage runs of
+section Pixel clock phase at frame done and, from 14:57, a CI trial), so
+several steps took longer than they would alone.
 
 .. list-table::
    :header-rows: 1
 
    * - step
      - ran
-   * - flow stages, checked and kept
-     - 07:11
+   * - release 1.0's flow from synthesis to the finished GDS
+     - 11:28 to 12:40
    * - ECO stage and its GDS, beside release 1.0's sign-off
-     - 07:11 to 07:22
-   * - release 1.0's sign-off (``build/signoff/full``, 2,478 s)
-     - 07:11 to 07:52
+     - 12:40 to 12:55
+   * - release 1.0's sign-off (``build/signoff/full``, 3,230 s)
+     - 12:40 to 13:34
    * - release 1.0's own checks and hand-off views, beside ECO 1's sign-off
-     - 07:52 to 09:01
-   * - ECO 1's sign-off (``build/signoff/eco1``, 4,401 s)
-     - 07:52 to 09:06
-   * - ECO 1's own checks, beside the extra DRC rules on release 1.0's GDS
-     - 09:06 to 10:41
-   * - release 1.1's pad list and bus plan, then its hand-off views and layout picture, which failed
-     - 10:41 to 10:42
-   * - ``make signoff`` exit status
-     - 2 at 10:42
+     - 13:34 to 14:56
+   * - ECO 1's sign-off (``build/signoff/eco1``, 4,734 s)
+     - 13:34 to 14:53
+   * - the kit's extra DRC rules on release 1.0's GDS (3,181 s), beside ECO 1's own checks
+     - 14:56 to 15:49
+   * - ECO 1's own checks
+     - 14:56 to 16:02
+   * - release 1.1's pad list, bus plan, hand-off views and layout picture
+     - 16:02 to 16:04
 
-The second call failed only in ``make eco1-release``: its hand-off and
-layout picture steps stopped with ``[ERROR ORD-0007]
-build/eco1/flow/results/ihp-sg13g2/nefyn_lsr/eco/6_final.odb does not
-exist``, because the relative ``ODB`` that ``eco1-release`` gives on make's
-command line overrode the absolute path in those recipes, and the flow's make
-runs in its own folder. Every other step passed. Commit ``a67a784`` gives the
-absolute path, and ``make eco1-release NUM_CORES=8`` then ran alone in the
-same clone and build from 10:46 to 10:48 (129 s) and passed, writing the pad
-list, bus plan, hand-off views and layout picture again. The three calls took
-1 h 44 min, 3 h 31 min and 2 min, 5 h 17 min of wall time in all.
-Release 1.0's sign-off gave the same verdict and figures as its own release
-run::
+Both sign-off runs gave the verdicts and figures of the earlier calls::
 
-    OPEN  routing      5 of 6 items passed, 1779 s
+    OPEN  routing      5 of 6 items passed, 1928 s
             fail top_layer: 60 nets above Metal5: adc_clk on TopMetal2 at 105.000 721.000 um, ...
-    PASS  drc          3 of 3 items passed, 2478 s
+    PASS  drc          3 of 3 items passed, 3230 s
             note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
     SIGNOFF OPEN nefyn_lsr (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record
 
-Its setup slack is +1.153 ns, its hold slack +0.050 ns, its power 68.56 mW
-and its IR drop 0.389%, all as in ``runs/signoff.csv`` before. All 23 of
-release 1.0's own checks passed again, with the same figures as its release
-run (insertion 3.251 / 2.077 / 1.417 ns and skew 0.380 / 0.220 / 0.148 ns,
-latency 10.929 cycles on the final netlist, current density 18.9% of the
-limit at worst, 62 floorplan rules, 0 strict antenna markers). ECO 1's
-sign-off gave SIGNOFF OPEN with only the ``tool:`` row open (section
-Sign-off of ECO 1).
+    SIGNOFF OPEN nefyn_lsr_eco1 (not signed off): 29 passed; open: routing; not applicable: rebuilt, levels, faults, record
+
+Release 1.0's setup slack is +1.153 ns, its hold slack +0.050 ns, its power
+68.56 mW and its IR drop 0.389%. All 23 of release 1.0's own checks passed
+with the figures of its own release run (insertion 3.251 / 2.077 / 1.417 ns
+and skew 0.380 / 0.220 / 0.148 ns, latency 10.984 cycles on the RTL and
+10.929 on the final netlist, current density 18.9% of the limit at worst, 62
+floorplan rules, 0 strict antenna markers). ECO 1's sign-off gave SIGNOFF
+OPEN with only the ``tool:`` row open (section Sign-off of ECO 1), and all
+16 own checks on the ECO database passed (section Own checks on the ECO
+database). The ECO stage printed the same lines as before (93 cells added,
+85 removed, 0 resized, 0 moved, 235 nets to route, touched paths at +6.927
+ns setup and +0.094 ns hold or more), and the bus plan names the ECO
+database by the same SHA-256 prefix, a14dda019e09615f, as the earlier call.
 
 The run wrote release 1.1's hand-off views under ``build/eco1/handoff``, the
 pad list and bond diagram (``doc/pads.rst``, ``doc/bond_diagram.png``), the
-bus plan's tables (``doc/bus_plan.rst``) and the layout picture
-(``runs/layout.png``) from the ECO database, and the figures of both sign-off
-runs in ``runs/signoff.csv``. These files are committed as the run wrote them.
-The figures in ``runs/signoff.csv`` and the bond diagram came out the same as
-before. The bus plan's tables changed in about 140 lines against release
-1.0's; those changes were not read one by one.
+bus plan's tables (``doc/bus_plan.rst``), the layout picture
+(``runs/layout.png``) and the figures of both sign-off runs in
+``runs/signoff.csv``. Against the committed files only the bus plan's header
+changed, in the commit and the clone's path that it names, and it is
+committed as the run wrote it.
+
+An earlier release run
+----------------------
+
+Before ``805ffff``, the release run was made in three calls on one build,
+5 h 17 min in all. The first ``make signoff``, on commit ``ed95abc``, rebuilt
+release 1.0 to its GDS in 67 minutes and then stopped on two faults of the
+make files:
+
+- ECO 1's report and GDS steps ran as one call of the flow's make under
+  ``make signoff``'s jobserver, so the GDS merge started before the report
+  step had written ``6_final.def``.
+- Release 1.0's sign-off run was killed by the kernel's out-of-memory killer
+  while a second sign-off run, a CI trial and the extra DRC shared the 47 GB
+  machine. A sign-off run holds about 17 GB and its DRC decks about 10 GB
+  more.
+
+Commit ``6d334cc`` runs the report and GDS steps in two ``-j1`` calls and
+orders ``make signoff`` so that no two sign-off runs share the machine. The
+second call, on ``6d334cc`` in the same ``build/``, kept the flow stages and
+made the rest, but failed in release 1.1's hand-off views and layout picture
+(``[ERROR ORD-0007] ... 6_final.odb does not exist``), because the relative
+``ODB`` on make's command line overrode the recipes' absolute path.
+``a67a784`` gives the absolute path, and ``make eco1-release`` then passed
+alone. The run above repeats the whole in one call with both fixes.
 
 CI
 ==
@@ -453,10 +451,28 @@ release run suggested.
 With the new bench, the command's mutants are 29 of 30 and 19 of 20 again,
 with the same two survivors, and coverage is 100% of 748 lines and 305
 branches. ``eco1-mutants`` is the longest part, and most of it is the
-mutated bench's build, so the margin to 20 minutes is small.
+mutated bench's build.
+
+With the phase proof and its fault check as two more parts and the
+one-phase bench, CI on a clean clone of commit ``fe5d7ff`` with an empty
+``HOME``, run beside the last hour of the release 1.1 run, passed all 23
+parts in 834 s::
+
+    ci: bench                      passed   334
+    ci: eco1-bench                 passed   615
+    ci: eco1-mutants               passed   833
+    ci: eco1-coverage              passed   702
+    ci: eco1-phase-proof           passed   1
+    ci: eco1-phase-proof-fault-check passed   86
+    ci: place                      passed   683
+    ci: wall time 834 s, load 7.84 8.62 7.73
+    ci: 23 passed, 0 failed
+
+That is faster than the trial of ``72305f0`` alone on the machine, and why
+was not traced. The CI that ran on landing ``805ffff`` took 1,128 s.
 
 Pixel clock phase at frame done
-==============================
+===============================
 
 *nefyn-lsr interface* used to give two cases for the first pixel and for
 ``STATUS.readout_done``: 21 and 33,808 edges after frame done when
@@ -547,11 +563,10 @@ one-case bench and the proof came after it and leave the design as it is.
 What was not run
 ================
 
-The release 1.1 run is two calls of ``make signoff`` and one of ``make
-eco1-release`` on one build, not one uninterrupted call from an empty
-``build/``. Its bench is that of commit
-``6d334cc``; the checks that ``a2119b2`` adds ran in CI and in the hand
-mutations, not in the release run. The hand mutations are applied and
-built by hand, not by make. The 33,809-edge arm of the ``readout_done`` set
-edge and the 22-edge arm of the first pixel cannot occur in the design and
-were checked only with probe 16.
+The release 1.1 run's bench is that of commit ``805ffff``, which accepted
+either ``pix_clk`` phase at frame done. The one-phase bench, the phase proof
+and the hand mutations ran after it, in CI or by hand, and the hand mutations
+are applied and built by hand, not by make. The 15 hand mutations of the
+``readout_done`` logic were run with the bench of ``a2119b2``, not again with
+the one-phase bench. No run checks that ``pix_clk`` stops low while
+``rst_n`` is low.

@@ -136,3 +136,12 @@ routing.
      - 0 with the kit's extra rules
      - 593,713 um2 of cells, 53.01% routed
      - *ECO 1 and release 1.1*, section The release 1.1 run
+   * - ``readout_status`` with three levers against the ``pix_clk`` phase, then the phase proof
+     - RTL simulation of the patched sources, PDR proof
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not applicable
+     - *ECO 1 and release 1.1*, section Pixel clock phase at frame done

@@ -13,7 +13,7 @@ an 80-pad ring on a 3,656 um square die.
 
 ![Routed and finished layout, release 1.1](runs/layout.png)
 
-**Release 1.1** is built from commit `6d334cc`. It is release 1.0's routed
+**Release 1.1** is built from commit `805ffff`. It is release 1.0's routed
 database with ECO 1 applied, which adds `STATUS.readout_done`,
 `IRQ_ENABLE[2]` and the `ID` 0x4C535202 (*nefyn-lsr interface*, section
 Registers): 93 cells added, the 85 gates of the replaced cones removed, none
@@ -29,14 +29,10 @@ signed off both:
 
 Every own check passed on both databases. Neither is signed off in the sense
 of SIGNOFF PASS, and no item but the `tool:` row is open. The release run was
-three calls on one build, 5 h 17 min in all. The first `make signoff`, on
-commit `ed95abc`, rebuilt release 1.0 to its GDS and then stopped on two
-faults of the make files, which `6d334cc` fixes. The second kept the first's
-flow stages and made everything after them, but failed in release 1.1's
-hand-off views and layout picture on a relative path, which `a67a784` fixes.
-A call of `make eco1-release` then wrote them. Commits after `6d334cc` add bench
-checks, test inputs, that path fix and records, and leave the design and its
-flow scripts as they are.
+one call of `make signoff NUM_CORES=8`, which ended with exit status 0 after
+4 h 36 min. Commits after `805ffff` correct the interface text on the
+`pix_clk` phase at frame done, add its proof and a bench that expects the one
+phase, and add records. They leave the design and its flow scripts as they are.
 
 **Release 1.0** is built from commit `768d4c5`, and its RTL freeze is at
 commit `a816e28`. Its own release run gave SIGNOFF OPEN with 28 checks
@@ -105,9 +101,12 @@ without the diode credit, the pad list and
 bond diagram (`doc/pads.rst`), the bus plan (`doc/bus_plan.rst`) and the
 hand-off views (`make handoff`, described in `doc/integration.rst`). For
 ECO 1: the patches, the interface text of release 1.1, the bench run
-`readout_status`, the ECO stage, its sign-off configuration with `[frozen]`
-and goals, its own checks on the ECO database, 15 hand mutations of the new
-logic, all caught, and the release 1.1 run with its hand-off views, pad
+`readout_status`, the proof that `pix_clk` rises at every frame-done edge
+(`make eco1-phase-proof`), the ECO stage, its sign-off configuration with
+`[frozen]` and goals, its own checks on the ECO database, 15 hand mutations
+of the new logic, all caught by the bench of `a2119b2`, a 16th on the
+`pix_clk` divider's reset, caught by the one-phase bench, and the release 1.1
+run with its hand-off views, pad
 list, bus plan and layout picture (`runs/eco1.rst`).
 
 ### Open items
@@ -132,12 +131,14 @@ list, bus plan and layout picture (`runs/eco1.rst`).
   exit length of 7 um for metal leaving a bond pad, where each bond pad meets
   its I/O cell, and count none, since both are the kit's cells. They were not
   changed, because the ECO keeps release 1.0's pins.
-- The release 1.1 run was three calls on one build, not one uninterrupted
-  call of `make signoff` (see above).
-- ECO 1's bench never met the 33,809-edge arm of the `readout_done` set edge
-  (falling `pix_clk` at frame done), and no mutant that the command draws lies
-  on the `readout_done` set or clear. The hand mutations stand in for the
-  latter and are run by hand, not by make.
+- No mutant that the command draws lies on the `readout_done` set or clear.
+  The hand mutations in `tests/cases/eco1_probe` stand in and are run by
+  hand, not by make.
+- The release 1.1 run's bench is that of `805ffff`, which accepted a first
+  pixel 21 or 22 edges and `STATUS.readout_done` 33,808 or 33,809 edges after
+  frame done. The bench that expects only 21 and 33,808, and the phase proof,
+  came after the run and ran in CI (*ECO 1 and release 1.1*, section Pixel
+  clock phase at frame done).
 - Inside the kit's SRAM, I/O and filler cells neither DRC nor LVS looks; they
   are black boxes in both.
 
@@ -151,7 +152,7 @@ for `make model` the Debian package `rumur`.
 
 | command | what it does |
 |---|---|
-| `.ci/run` | everything that CI runs (`make ci`): release 1.0's bench, ECO 1's patch step with its fault case and its function checks with mutants and coverage, latency and reset simulations, mutant proofs and the sum bound, each with its fault case, the flow to placement, early sign-off, and the floorplan, utilization, layer and pad checks on the placed design |
+| `.ci/run` | everything that CI runs (`make ci`): release 1.0's bench, ECO 1's patch step with its fault case, its function checks with mutants and coverage, and the phase proof with its fault case, latency and reset simulations, mutant proofs and the sum bound, each with its fault case, the flow to placement, early sign-off, and the floorplan, utilization, layer and pad checks on the placed design |
 | `make bench`, `make function` | `signoff run --only lock,design,bench`, and the same with mutants and coverage |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish`, `gds` | flow stages under `build/flow`: `eco` repairs slew, load and hold on the extracted routed layout and routes again; `gds` adds seal ring and fill |
 | `make signoff` | everything from a clean checkout: release 1.0 to GDS with `signoff run` in full with `--record`, every own check and its hand-off views; ECO 1 applied, signed off and checked; release 1.1's hand-off views, pad list, bus plan and layout picture |
@@ -162,6 +163,7 @@ for `make model` the Debian package `rumur`.
 | `make model` | Murphi models, outside CI (`model-fault` must fail) |
 | `make eco1-sources`, `eco1-bench`, `eco1-function` | ECO 1's patches from `eco/eco1` applied to a copy under `build/eco1/src`, and its lock, design, bench, mutant and coverage checks |
 | `make eco1-mutants`, `eco1-coverage` | ECO 1's mutants and coverage, each in a run of its own, as CI runs them beside the bench |
+| `make eco1-phase-proof` | the proof on the patched sources that `pix_clk` equals the sample-slot phase and rises at every frame-done edge (`-fault-check` must see both properties broken) |
 | `make eco1-synth`, `eco1-cones`, `eco1`, `eco1-gds` | the patched copy synthesized with the frozen settings, the changed registers and their cones, the ECO stage on release 1.0's routed database, and its GDS with seal ring and fill |
 | `make eco1-signoff`, `eco1-own-checks`, `eco1-release` | `signoff run` of `signoff/nefyn_lsr_eco1.toml` with `--record`, every own check on the ECO database, and release 1.1's hand-off views, pad list, bus plan and layout picture |
 | `make eco1-drc-release1` | the kit's extra DRC rules on release 1.0's GDS, recorded |
