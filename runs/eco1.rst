@@ -508,8 +508,9 @@ frame done, with ``pix_clk`` rising at every frame-done edge. The plan's
 bound on the readout's end becomes 8 + 33,808 = 33,816 cycles after the last
 sample's event edge. The design is the same in releases 1.0 and 1.1.
 
-``make eco1-phase-proof`` proves this on the patched sources with a harness
-of ``reset_control``, ``frame_control`` and ``readout``, whose inputs
+``make eco1-phase-proof`` proves this on the patched sources with the drain
+harness of the mutant proofs (``reset_control``, ``frame_control`` and
+``readout``), whose inputs
 (``rst_n``, ``test_mode``, soft reset, capture enable, overrun, the FIFO's
 load requests and the frame length) are free, with loads allowed only in
 sample slots as ``adc_capture`` allows them. ABC's PDR proves that
@@ -518,7 +519,7 @@ signal correspondence merges the two registers, that ``pix_clk`` is low
 whenever ``frame_done`` is high, which makes it rise at the edge that sets
 ``STATUS.frame_done``. ``make eco1-phase-proof-fault-check`` must see both
 properties broken: loads between slots break the second (counterexample in
-frame 17,415, 90 s), and a ``pix_clk`` divider on the datapath reset breaks
+frame 17,415), and a ``pix_clk`` divider on the datapath reset breaks
 the first (frame 3). Both targets run in CI.
 
 ``readout_status`` keeps the three levers and now expects one case. A frame

@@ -1,7 +1,8 @@
 // Drain buffer selection at the bank ports
 
 module drain_harness #(
-    parameter bit ANY_CYCLE = 1'b0
+    parameter bit ANY_CYCLE = 1'b0,
+    parameter bit PIX_ON_DATAPATH = 1'b0
 ) (
     input  logic             clk,
     input  logic             rst_n,
@@ -102,9 +103,11 @@ module drain_harness #(
     );
 
     // Pixel data paths are left open: they do not depend on drain_buffer
+    // PIX_ON_DATAPATH resets the pix_clk divider with the datapath, a bad
+    // input of the phase proof that lets a soft reset move pix_clk.
     readout u_readout (
         .clk(clk),
-        .rst_n(core_rst_n),
+        .rst_n(PIX_ON_DATAPATH ? datapath_rst_n : core_rst_n),
         .datapath_rst_n(datapath_rst_n),
         .scan_en(scan_en),
         .start(readout_start),

@@ -33,7 +33,7 @@ done
 
 # Build the property's circuit from a start of zeros
 cat > "$out/harness.ys" <<YOSYS
-read_slang --top phase_harness $parameters --ignore-assertions $rtl/clock_gate.sv $rtl/reset_sync.sv $rtl/pixel_divider.sv $rtl/reset_control.sv $rtl/frame_control.sv $rtl/readout.sv tests/phase/phase_harness.sv
+read_slang --top phase_harness $parameters --ignore-assertions $rtl/clock_gate.sv $rtl/reset_sync.sv $rtl/pixel_divider.sv $rtl/reset_control.sv $rtl/frame_control.sv $rtl/readout.sv tests/mutants/drain_harness.sv tests/phase/phase_harness.sv
 proc
 flatten
 opt_clean
