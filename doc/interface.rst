@@ -467,13 +467,14 @@ Notes on the fields:
 * ``STATUS.readout_done`` (from release 1.1) is set at the ``clk`` edge at
   which ``ENERGY_LOW`` and ``ENERGY_HIGH`` take the energy of a finished
   readout, the same edge as above: 33,808 edges after the edge at which
-  that frame's ``STATUS.frame_done`` is set. Once it is 1, both registers hold that frame's energy
-  until the next readout ends, which is at least 34,816 cycles later. A
-  readout that a soft reset or ``rst_n`` cuts short does not set it. Like
-  the other W1C bits, a write of 1 to bit 3 clears it, a write of 0 leaves
-  it, and a set in the same cycle as the clearing write wins. Release 1.0
-  reads 0 in bit 3 of ``STATUS`` and of ``IRQ_ENABLE``, and ignores a write
-  to them, so host firmware can tell the releases apart by ``ID``.
+  that frame's ``STATUS.frame_done`` is set. Once it is 1, both registers
+  hold that frame's energy until the next readout ends, which is at least
+  34,816 cycles later. A readout that a soft reset or ``rst_n`` cuts short
+  does not set it. Like the other W1C bits, a write of 1 to bit 3 clears
+  it, a write of 0 leaves it, and a set in the same cycle as the clearing
+  write wins. Release 1.0 reads 0 in bit 3 of ``STATUS`` and of
+  ``IRQ_ENABLE``, and ignores a write to them, so host firmware can tell the
+  releases apart by ``ID``.
 * ``FRAME_SAMPLES``, ``FRAME_COUNT``, ``ENERGY_LOW`` and ``ENERGY_HIGH``
   describe the datapath's frames and read 0 after a soft reset, which also
   clears the dither history. All other registers keep their values through a

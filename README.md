@@ -106,8 +106,8 @@ ECO 1: the patches, the interface text of release 1.1, the bench run
 `[frozen]` and goals, its own checks on the ECO database, 15 hand mutations
 of the new logic, all caught by the bench of `a2119b2`, a 16th on the
 `pix_clk` divider's reset, caught by the one-phase bench, and the release 1.1
-run with its hand-off views, pad
-list, bus plan and layout picture (`runs/eco1.rst`).
+run with its hand-off views, pad list, bus plan and layout picture
+(`runs/eco1.rst`).
 
 ### Open items
 
