@@ -468,8 +468,12 @@ parts in 834 s::
     ci: wall time 834 s, load 7.84 8.62 7.73
     ci: 23 passed, 0 failed
 
-That is faster than the trial of ``72305f0`` alone on the machine, and why
-was not traced. The CI that ran on landing ``805ffff`` took 1,128 s.
+After the phase proof moved onto the drain harness, CI on a clean clone of
+commit ``ca83377`` with an empty ``HOME`` and nothing else on the machine
+passed all 23 parts in 832 s (``eco1-mutants`` 832 s, ``eco1-coverage`` 651,
+``eco1-bench`` 616, ``place`` 585, ``bench`` 351). Both trials are faster
+than that of ``72305f0`` (1,041 s), and why was not traced. The CI that ran
+on landing ``805ffff`` took 1,128 s.
 
 Pixel clock phase at frame done
 ===============================
