@@ -166,19 +166,23 @@ within 11 ``clk`` cycles of the ``adc_dco`` edge that captured it.
 
 No sample is written while the FIFO is in reset. The FIFO reset is active
 during ``rst_n``, a soft reset, the start-up clear, while
-``CONTROL.capture_enable`` is 0, and for an overrun restart. It is held for at
-least 4 ``clk`` cycles from the edge at which it asserts, and its read side is
-released one edge after all of these sources have ended. The write side
-accepts samples from the third rising edge of ``adc_dco`` after the read side
-is released, or the fourth when the release falls close to an ``adc_dco``
-edge.
+``CONTROL.capture_enable`` is 0, and for an overrun restart. A source asserts
+the FIFO reset at the ``clk`` edge after the one at which it arises (T + 1 for
+a ``CONTROL`` write taken at edge T), so a sample whose event edge is T + 1 is
+still loaded. The reset is held for at least 4 ``clk`` cycles from the edge at
+which it asserts. The read side is released 4 edges after the reset asserts, or
+one edge after the last source ends if that is later. The write side accepts
+samples from the third rising edge of ``adc_dco`` after the read side is
+released, or the fourth when the release falls close to an ``adc_dco`` edge.
 
 An overrun is detected in a sample slot in which the read side sees three or
 more entries. No sample is loaded in that slot. ``STATUS.overrun`` is set, and
-the FIFO reset restarts capture, which drops every entry then in the FIFO. A
-missing ``adc_dco`` edge only leaves a bubble. Samples that the FIFO drops or
-does not take are absent. The frame goes on with the next sample that arrives,
-because frames are counted in samples.
+the FIFO reset restarts capture, which drops every entry then in the FIFO. With
+k the ``clk`` edge that ends the overrun slot, ``STATUS.overrun`` is set and
+the FIFO reset asserts at k + 1, and the read side is released at k + 5 unless
+another source still holds it. A missing ``adc_dco`` edge only leaves a bubble.
+Samples that the FIFO drops or does not take are absent. The frame goes on with
+the next sample that arrives, because frames are counted in samples.
 
 
 Pixel port
@@ -307,18 +311,26 @@ Read frame, 48 edges:
 It is 0 while ``spi_cs_n`` is high, during the command and the turnaround, and
 after bit 0. The acknowledge reaches the ``spi_sck`` side through a two-flop
 synchronizer clocked by ``spi_sck``. If it has not passed both flops before
-edge 16, the shift register loads 0 and ``STATUS.spi_late`` is set. At 10 MHz
-the ``clk`` side has about 600 ns from edge 8 to edge 14, at which the first
-flop must take the acknowledge, far more than the three ``clk`` cycles it
-needs. A late read therefore means that ``clk`` was stopped or ``spi_sck`` ran
-too fast.
+edge 16, the shift register loads 0 and ``STATUS.spi_late`` is set at the third
+``clk`` edge after edge 16, or the fourth when edge 16 falls close to a ``clk``
+edge. At 10 MHz the ``clk`` side has about 600 ns from edge 8 to edge 14, at
+which the first flop must take the acknowledge, far more than the three ``clk``
+cycles it needs. A late read therefore means that ``clk`` was stopped or
+``spi_sck`` ran too fast.
 
 A write frame with fewer than 40 edges writes nothing. A read frame cut short
 after edge 8 still reads the register, which has no effect because no register
 changes when it is read. The register file takes a committed write at the third
 ``clk`` edge after edge 40, or the fourth when edge 40 falls close to a ``clk``
 edge. Writes take effect in the order of their frames, and a read frame after a
-write frame returns the written value.
+write frame returns the written value, provided that ``clk`` runs at two thirds
+of the ``spi_sck`` rate or faster while frames are sent (6.7 MHz at a 10 MHz
+``spi_sck``). The ``clk`` side must take each request before the next frame's
+edge 8, and for a read the acknowledge must reach the first synchronizer flop
+by edge 14, so four ``clk`` edges must fit into six ``spi_sck`` periods.
+``clk`` may stop or slow down between frames once it has run four edges after
+the last frame's request. Below the limit a read can be late, returning 0 with
+``STATUS.spi_late`` set, and a write can be lost without a flag.
 
 .. list-table::
    :header-rows: 1
@@ -470,22 +482,20 @@ Notes on the fields:
   frame.
 * ``STATUS.readout_done`` (from release 1.1) is set at the ``clk`` edge at
   which ``ENERGY_LOW`` and ``ENERGY_HIGH`` take the energy of a finished
-  readout, the same edge as above: 33,808 edges after the edge at which
-  that frame's ``STATUS.frame_done`` is set. Once it is 1, both registers
-  hold that frame's energy until the next readout ends, which is at least
-  34,816 cycles later. A readout that a soft reset or ``rst_n`` cuts short
-  does not set it. Like the other W1C bits, a write of 1 to bit 3 clears
-  it, a write of 0 leaves it, and a set in the same cycle as the clearing
-  write wins. Release 1.0 reads 0 in bit 3 of ``STATUS`` and of
+  readout, the same edge as above: 33,808 edges after the edge at which that
+  frame's ``STATUS.frame_done`` is set. Once it is 1, both registers hold that
+  frame's energy, unless a soft reset clears them, until the next readout ends,
+  which is at least 34,816 cycles later. A readout that a soft reset or
+  ``rst_n`` cuts short does not set it. Like the other W1C bits, a write of 1
+  to bit 3 clears it, a write of 0 leaves it, and a set in the same cycle as
+  the clearing write wins. Release 1.0 reads 0 in bit 3 of ``STATUS`` and of
   ``IRQ_ENABLE``, and ignores a write to them, so host firmware can tell the
-  releases apart by ``ID``.
-* ``FRAME_SAMPLES``, ``FRAME_COUNT``, ``ENERGY_LOW`` and ``ENERGY_HIGH``
-  describe the datapath's frames and read 0 after a soft reset, which also
-  clears the dither history. All other registers keep their values through a
-  soft reset.
-* A read takes the register's value at one ``clk`` edge (see SPI port). When a
-  hardware update falls near that edge, the read returns the whole old value
-  or the whole new one.
+  releases apart by ``ID``. * ``FRAME_SAMPLES``, ``FRAME_COUNT``,
+  ``ENERGY_LOW`` and ``ENERGY_HIGH`` describe the datapath's frames and read 0
+  after a soft reset, which also clears the dither history. All other registers
+  keep their values through a soft reset. * A read takes the register's value
+  at one ``clk`` edge (see SPI port). When a hardware update falls near that
+  edge, the read returns the whole old value or the whole new one.
 
 ``irq`` is a registered output::
 
@@ -557,7 +567,9 @@ synchronizer resolves late.
      - Event
    * - 2
      - The reset synchronizer releases the register file, ``slot_phase``,
-       ``adc_clk`` and ``pix_clk``.
+       ``adc_clk`` and ``pix_clk``. ``slot_phase``, ``adc_clk`` and
+       ``pix_clk`` first rise at edge 3, and ``adc_clk`` is low in each
+       sample slot.
    * - 3
      - The datapath leaves reset and requests the start-up clear.
    * - 5 to 2052
@@ -678,7 +690,11 @@ Requests that meet
        no readout finished. A ``STATUS.readout_done`` already set stays 1,
        and ``irq`` stays as it is, as for the other ``STATUS`` bits. The bit
        is next set at the end of the readout of the first frame completed
-       after the reset.
+       after the reset. Where W + 1 is a frame-done edge,
+       ``STATUS.frame_done`` is set, ``FRAME_SAMPLES`` and ``FRAME_COUNT``
+       read 0, and that frame is not read out. Where W + 1 is the edge at
+       which a readout ends, ``STATUS.readout_done`` is set and
+       ``ENERGY_LOW`` and ``ENERGY_HIGH`` read 0.
    * - ``rst_n`` during a readout (from release 1.1)
      - The readout stops and ``STATUS.readout_done`` and ``IRQ_ENABLE`` are
        0 while ``rst_n`` is low and after it. The bit is next set at the end

@@ -421,10 +421,10 @@ that starts frame f, for f >= 3 and with dither enabled, the sharpness unit
 updates one offset by ``S = DITHER.step``:
 
 * if d(f-2) = 1, it compares E(f-3), taken at X+, with E(f-2), taken at X-.
-  ``X_OFFSET`` grows by S when E(f-3) is smaller, shrinks by S when E(f-2) is
-  smaller, and stays when they are equal.
+  ``X_OFFSET`` grows by S (16-bit wrap) when E(f-3) is smaller, shrinks by S
+  (16-bit wrap) when E(f-2) is smaller, and stays when they are equal.
 * if d(f-2) = 3, it does the same for ``Y_OFFSET`` with E(f-3) at Y+ and
-  E(f-2) at Y-.
+  E(f-2) at Y-, so ``Y_OFFSET`` also grows or shrinks by S (16-bit wrap).
 
 The sharper frame is the one with the lower energy. An offset error places
 the samples of the two sweep directions apart, so every edge of the scene
@@ -434,7 +434,9 @@ X +1500, Y -1500) the reference model gives E = 694,497 at the true offsets,
 Y = -3500.
 
 Both energies come from completed readouts, because the readout of frame f-2
-ends within frame f-1. A sample reads the offsets as its phase enters A1, at
+ends before frame f starts. That holds for any pause between frames, since a
+frame takes at least 34,816 cycles and a readout ends 33,816 cycles after its
+frame's last sample. A sample reads the offsets as its phase enters A1, at
 the event edge three samples before its own. The offsets of a new frame
 therefore apply from its sample index 4, and samples 0 to 3 of a frame still
 use the previous frame's offsets. A host write to ``X_OFFSET`` or ``Y_OFFSET``
