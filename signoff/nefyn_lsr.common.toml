@@ -1,7 +1,7 @@
-# nefyn_lsr sign-off settings shared by release 1.0 and ECO 1
+# nefyn_lsr sign-off settings shared by release 1.0 and the ECOs
 # Macros, modes, corners, board loads, tester budgets, scan and clock-domain crossings,
-# included by signoff/nefyn_lsr.toml and signoff/nefyn_lsr_eco1.toml so that the two
-# cannot drift apart.
+# included by every sign-off configuration of the chip so that they cannot drift apart.
+# Each configuration names the folder of its constraints in the variable constraints.
 
 [[macro]]
 name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
@@ -9,13 +9,14 @@ name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
+# Modes, from the configuration's constraint folder
 [[mode]]
 name = "func"
-sdc = ["flow/sdc/func.sdc"]
+sdc = ["$constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["flow/sdc/shift.sdc"]
+sdc = ["$constraints/shift.sdc"]
 
 # Pad cells by corner
 [[corner]]

@@ -3,6 +3,10 @@ include = ["signoff/nefyn_lsr.limits.toml", "signoff/function.toml", "signoff/ne
 design = "design.json"
 patience = 4
 
+# Constraint folder of the modes
+[vars]
+constraints = "flow/sdc"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/nefyn_lsr/base/1_synth.v"
 odb = "build/flow/results/ihp-sg13g2/nefyn_lsr/base/6_final.odb"

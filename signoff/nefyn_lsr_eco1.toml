@@ -6,6 +6,7 @@ patience = 4
 # The layout's folder, which -D layout=... points at release 1.0's for its DRC alone
 [vars]
 layout = "build/eco1/flow/results/ihp-sg13g2/nefyn_lsr/eco"
+constraints = "flow/sdc"
 
 [files]
 synth = "build/eco1/flow/results/ihp-sg13g2/nefyn_lsr/base/1_synth.v"

@@ -5,6 +5,7 @@ patience = 4
 
 [vars]
 layout = "build/eco2/flow/results/ihp-sg13g2/nefyn_lsr/eco"
+constraints = "flow/sdc"
 
 [files]
 synth = "build/eco2/flow/results/ihp-sg13g2/nefyn_lsr/base/1_synth.v"
