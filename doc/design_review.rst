@@ -327,3 +327,60 @@ trial.
        round and recorded.
      - the stage's DRC check of the edited layout, ``signoff`` drc and
        routing on ECO 2
+
+ECO 3
+=====
+
+Rows 33 to 36 are faults of release 1.2 that cases worked through the
+interface, the plan and the constraints showed after its layout. Release 1.3
+mends them (*nefyn-lsr plan*, section ECO 3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 33
+     - A soft reset clears the pixel bus at W + 1 whatever the ``pix_clk``
+       phase, because the port registers take the datapath reset as their
+       asynchronous reset. Where ``pix_clk`` rises at W + 1, the host samples
+       a bus that changes at its own sampling edge, and the hold exception of
+       row 12 is untrue. The assertion behind it was skipped for 64 cycles
+       after each soft reset.
+     - high
+     - Only ``rst_n`` resets the port registers asynchronously. During a soft
+       reset they load 0 at the edges at which ``pix_clk`` falls. The
+       assertion runs in every cycle but those with ``rst_n`` low.
+     - ``bus_reset`` (both phases), the port assertion in all bench runs,
+       ``signoff`` slack (output hold)
+   * - 34
+     - After a pause in the samples between frames f-1 and f that outlasts
+       frame f-1's readout, the dither update at the swap into f compares
+       E(f-2) with E(f-1), because the unit keeps only the last two energies
+       read out.
+     - high
+     - The outcome of each pair is taken while the last frame read out has
+       an odd number and held while it has an even one.
+     - ``dither_pause`` (pauses shorter and longer than a readout, X and Y)
+   * - 35
+     - ``spi_mosi`` and ``spi_cs_n`` were constrained from the rising edge of
+       ``spi_sck``, so the timer gave 60 ns of setup where the interface
+       leaves 10 ns at 10 MHz, and checked hold, recovery and removal against
+       an edge at which the host never changes them.
+     - medium
+     - The input delays are set against the falling edge.
+     - ``signoff`` slack in mode ``func`` at every corner
+   * - 36
+     - The interface allowed 11.7 ns of peak-to-peak variation of
+       ``adc_dco`` and claimed a 14.5 ns setup window, while the timer saw a
+       clean clock. Two edges 11.83 ns apart leave 2.83 ns of setup at the
+       pins.
+     - medium
+     - The 11.7 ns are a slow drift of the delay from ``adc_clk``, and the
+       cycle-to-cycle jitter is at most 0.5 ns, which the constraints add to
+       the setup uncertainty of ``adc_dco``. The window is 14.0 ns.
+     - ``signoff`` slack on ``adc_p*`` in mode ``func``

@@ -159,8 +159,9 @@ ADC
 ===
 
 The ADC must be clocked by ``adc_clk`` (``clk`` / 2, 42.5 MHz) and must return
-``adc_dco`` with one rising edge per ``adc_clk`` cycle, at a fixed delay and
-with less than 11.7 ns of peak-to-peak variation. Its data must change between
+``adc_dco`` with one rising edge per ``adc_clk`` cycle. Its delay from
+``adc_clk`` may drift slowly within 11.7 ns peak to peak, and its
+cycle-to-cycle jitter must stay within 0.5 ns. Its data must change between
 1 ns and 9 ns after each ``adc_dco`` rising edge at the chip's pins, board delay
 included. ``adc_clk`` stops low during ``rst_n`` and keeps running through a
 soft reset. The ADC's first samples after ``rst_n`` are taken like any others.

@@ -152,12 +152,13 @@ at each rising edge of ``adc_dco`` into a 4-entry FIFO.
    * - Item
      - Requirement
    * - ``adc_dco``
-     - One rising edge for each ``adc_clk`` cycle, at a fixed delay from
-       ``adc_clk``, with less than one ``clk`` period (11.7 ns) of
-       peak-to-peak variation. The phase to ``clk`` is free.
+     - One rising edge for each ``adc_clk`` cycle. Its delay from ``adc_clk``
+       may drift slowly by less than one ``clk`` period (11.7 ns) peak to
+       peak, and two successive rising edges are 23.53 ns apart within
+       0.5 ns (cycle-to-cycle jitter). The phase to ``clk`` is free.
    * - data after the ``adc_dco`` rising edge at the pins
      - 1 ns at least, 9 ns at most. The next rising edge captures it, which
-       leaves a 14.5 ns setup window.
+       leaves a 14.0 ns setup window after the jitter.
 
 The read side loads one entry in each sample slot in which one is visible
 (*nefyn-lsr plan*, section Latency). Under the rule for ``adc_dco`` above, at
@@ -370,9 +371,10 @@ register changes when it is read.
    * - 0x00
      - ``ID``
      - RO
-     - [31:8] part code 0x4C5352, [7:0] revision code: 0x4C535203 from
-       release 1.2, 0x4C535202 in release 1.1, 0x4C535201 in release 1.0
-     - 0x4C535203
+     - [31:8] part code 0x4C5352, [7:0] revision code: 0x4C535204 from
+       release 1.3, 0x4C535203 in release 1.2, 0x4C535202 in release 1.1,
+       0x4C535201 in release 1.0
+     - 0x4C535204
    * - 0x01
      - ``CONTROL``
      - RW
@@ -456,8 +458,8 @@ Notes on the fields:
 
 * ``ID[7:0]`` is the revision code. From release 1.2 each of its bits is set
   by the wiring of a revision cell, so a later revision that changes only
-  metal and via masks also changes this code. Release 1.2 reads 0x03, and
-  each later revision reads the next value. ``ID[31:8]`` stays 0x4C5352.
+  metal and via masks also changes this code. Release 1.2 reads 0x03,
+  release 1.3 reads 0x04, and each later revision reads the next value. ``ID[31:8]`` stays 0x4C5352.
 * ``CONTROL.capture_enable`` is 0 after ``rst_n``, so the chip takes no sample
   until you set it. Set ``FRAME_LENGTH``, the increments, gains and offsets
   first.
@@ -591,7 +593,10 @@ register file takes the ``CONTROL`` write:
      - Event
    * - W + 1
      - The datapath and the FIFO enter reset, and ``STATUS.clear_busy``
-       rises.
+       rises. The pixel bus is idle from this edge if ``pix_clk`` falls at
+       it.
+   * - W + 2
+     - Otherwise the pixel bus is idle from this edge (from release 1.3).
    * - W + 17
      - The datapath leaves reset after 16 cycles and requests the start-up
        clear.
@@ -628,7 +633,10 @@ No port accepts a transfer while the logic behind it is in reset:
        in that frame takes effect.
    * - pixel bus
      - Idle during ``rst_n`` and a soft reset, with ``pix_fv``, ``pix_lv``
-       and ``pix_data`` at 0. A frame being sent stops at once.
+       and ``pix_data`` at 0. A frame being sent stops at once: ``rst_n``
+       clears the bus asynchronously, and a soft reset at the first ``clk``
+       edge from W + 1 at which ``pix_clk`` falls, W + 1 or W + 2 (from
+       release 1.3; releases 1.0 to 1.2 clear it at W + 1).
      - The readout of the first frame completed after the reset.
    * - ``irq``
      - 0 during ``rst_n``, with every ``STATUS`` W1C bit and ``IRQ_ENABLE``.
@@ -730,7 +738,8 @@ Requests that meet
        any case.
    * - The start-up clear and the readout
      - The readout is idle during the clear. A soft reset during a readout
-       ends that frame on the pixel bus at once.
+       ends that frame on the pixel bus at the first falling ``pix_clk`` edge
+       from W + 1 (see Resets).
    * - An overrun and the sample slot that detects it
      - No sample is loaded in that slot, and the FIFO restarts empty.
    * - Capture disabled with deposits in flight

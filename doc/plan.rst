@@ -156,13 +156,13 @@ sample into the FIFO. The first edge falls up to one period after the
 
 The FIFO takes up to 4 edges and the bank pipeline 4 more, so a sample's last
 deposit is written at most 8 edges after its capture at a steady ``adc_dco``
-phase. One late visibility, from ``adc_dco`` jitter across a ``clk`` edge or a
-synchronizer that resolves late in silicon, leaves one entry standing in the
-FIFO for good. Each later sample then loads one slot (2 edges) later, and the
-write falls at the 10th edge at most, or the 11th when a synchronizer also
-resolves late. The limit is 11 cycles. A second standing entry can only come
-from a faulty ``adc_dco`` (an extra edge, or more than one ``clk`` period of
-jitter). It is an overrun and is handled as given in *nefyn-lsr interface*,
+phase. One late visibility, from ``adc_dco`` drift or jitter across a ``clk``
+edge or a synchronizer that resolves late in silicon, leaves one entry standing
+in the FIFO for good. Each later sample then loads one slot (2 edges) later,
+and the write falls at the 10th edge at most, or the 11th when a synchronizer
+also resolves late. The limit is 11 cycles. A second standing entry can only
+come from a faulty ``adc_dco`` (an extra edge, or more than one ``clk`` period
+of drift). It is an overrun and is handled as given in *nefyn-lsr interface*,
 section ADC port. ``make latency`` measures these counts.
 
 
@@ -393,6 +393,13 @@ six stages, each doing two subtract steps, and takes one pixel every two
 cycles. A start that comes while a frame is pending or draining is ignored,
 which the minimum frame length keeps from happening in operation.
 
+The pixel port registers load only at the ``clk`` edges at which ``pix_clk``
+falls, and only ``rst_n`` resets them asynchronously. From release 1.3 they
+load 0 while the datapath is in reset or a soft reset is being taken, so a soft
+reset idles the bus at the first falling ``pix_clk`` edge from W + 1 and never
+at an edge where the host samples. Releases 1.0 to 1.2 reset them with the
+datapath, which clears the bus at W + 1 whatever the ``pix_clk`` phase.
+
 Sharpness and dither
 --------------------
 
@@ -436,12 +443,21 @@ Y = -3500.
 Both energies come from completed readouts, because the readout of frame f-2
 ends before frame f starts. That holds for any pause between frames, since a
 frame takes at least 34,816 cycles and a readout ends 33,816 cycles after its
-frame's last sample. A sample reads the offsets as its phase enters A1, at
+frame's last sample. The unit keeps the energies of the last two readouts and
+compares them in every cycle. It counts the readouts since the datapath reset,
+so it knows the number of the last frame read out. While that number is odd,
+the outcome of the comparison is taken into two flip-flops, and while it is even
+they hold it. At the swap into frame f the flip-flops hold E(f-3) against
+E(f-2) whether frame f-1's readout has ended or not, however long the samples
+pause between frames (from release 1.3). Releases 1.0 to 1.2 compare the last
+two energies at the swap, which are E(f-2) and E(f-1) after a pause between
+frames f-1 and f that outlasts frame f-1's readout. A sample reads the offsets as its phase enters A1, at
 the event edge three samples before its own. The offsets of a new frame
 therefore apply from its sample index 4, and samples 0 to 3 of a frame still
 use the previous frame's offsets. A host write to ``X_OFFSET`` or ``Y_OFFSET``
 applies from the next sample whose phase enters A1. The datapath reset clears
-``ENERGY`` and the dither history (phase, frame count and previous energy).
+``ENERGY`` and the dither history (phase, frame count, previous energy, readout
+count and held outcome).
 
 
 Memories
@@ -920,7 +936,9 @@ Budgets
        repair on the extracted routed layout keeps 10% for the nets that it
        adds, which are estimated.
    * - ADC input
-     - 14.5 ns setup window (23.53 ns less 9 ns). Hold needs the ``adc_dco``
+     - 14.0 ns setup window (23.53 ns less 9 ns and 0.5 ns of cycle-to-cycle
+       jitter, which the constraints add to the setup uncertainty of
+       ``adc_dco``, from release 1.3). Hold needs the ``adc_dco``
        insertion within 1.05 ns at the slow corner, pad and test clock mux
        included, and about 0.5 ns of delay on each input, which the setup
        window absorbs.
@@ -1327,3 +1345,44 @@ tree to release 1.1's database. The spare cells, their ties, the revision row,
 the new cone cells and the removed gates of the old cones are excepted. Its
 goals bound cells added, removed, moved and resized and nets rerouted, as
 derived in the ECO record.
+
+ECO 3
+-----
+
+Release 1.3 mends two faults of release 1.2 and corrects two constraints:
+
+* A soft reset idles the pixel bus at a falling ``pix_clk`` edge (section
+  Readout and pixels).
+* The dither update compares E(f-3) with E(f-2) after any pause in the samples
+  (section Sharpness and dither).
+* ``spi_mosi`` and ``spi_cs_n`` are timed from the falling edge of ``spi_sck``,
+  on which the host changes them (*nefyn-lsr interface*, section SPI port).
+* The ``adc_dco`` capture is timed with 0.5 ns of cycle-to-cycle jitter as
+  setup uncertainty (section Budgets).
+
+``ID`` reads 0x4C535204. The change is built as ECO 3 on release 1.2's routed
+database by the rules of section ECO 1. The patches in ``eco/eco3`` are applied
+after those of ECO 1 and ECO 2, and the constraint patch ``eco/eco3/sdc.patch``
+is applied to a copy of the flow scripts under ``build/eco3/scripts``, from
+which the ECO's stage, sign-off and hand-off read the constraints. The ECO has
+its own sign-off configuration, ``signoff/nefyn_lsr_eco3.toml``.
+
+The patch adds three flip-flops and a few gates. It is made before the masks,
+so it uses free sites on every layer as ECOs 1 and 2 did, and leaves the 512
+spare cells of ECO 2 for a later fix in the metal and via masks alone. Its stage,
+``eco/eco3/eco.tcl``, has the steps of ECO 2's stage without the islands, and
+hangs each new flip-flop on the clock, reset and scan enable nets of its
+nearest peer and stitches it into the chain after that peer, as ECO 1's stage
+does. ``eco/eco3/cones.py`` compares the netlist written from release 1.2's
+database with the patched netlist and lists, beside the changed cones:
+
+* each register whose reset pin moves to another reset. It goes on the reset
+  net of its nearest peer, a register on the same clock and reset in the
+  patched netlist, that has a load to spare under the fanout limit of 8.
+* each revision cell whose input moves to the other tie net of the revision row.
+  Release 1.3 moves bits 0, 1 and 2.
+
+ECO 3's sign-off holds ports, pins, pin order, outline, placement and clock
+tree to release 1.2's database, with the new cells, the new flip-flops on their
+clock leaves and the removed gates excepted, and bounds cells added, removed,
+moved and resized and nets rerouted, as derived in the ECO record.
