@@ -62,12 +62,13 @@ early: place
 # CI parts, each a make of its own with its log in build/ci
 # A new check goes into one of the two lists. The source checks run beside the flow,
 # and the placed checks start once place has passed.
-# Release 1.0's bench runs on its frozen sources, and mutants and coverage on ECO 2's
-# patched copy, which is the newest release. ECO 2's bench, mutants and coverage are
-# three parts, so that their three bench builds run side by side. ECO 1's patches must
-# still apply, since ECO 2's copy starts from them.
+# Release 1.0's bench runs on its frozen sources, and mutants and coverage on the
+# patched copies of ECO 2, the newest release, and of ECO 3. Each ECO's bench, mutants
+# and coverage are three parts, so that their bench builds run side by side. ECO 1's
+# patches must still apply, since the later copies start from them.
 CI_SOURCE_CHECKS = bench eco1-sources eco1-sources-fault-check eco2-sources eco2-sources-fault-check \
-	eco2-bench eco2-mutants eco2-coverage eco1-phase-proof eco1-phase-proof-fault-check \
+	eco2-bench eco2-mutants eco2-coverage eco3-sources eco3-constraints eco3-constraints-fault-check \
+	eco3-bench eco3-mutants eco3-coverage eco1-phase-proof eco1-phase-proof-fault-check \
 	eco1-reset-proof eco1-reset-proof-fault-check \
 	latency latency-fault-check xcheck xcheck-fault-check \
 	mutant-proofs mutant-proofs-fault-check sum-bound-fault-check
@@ -79,11 +80,14 @@ CI_TAIL = 40
 
 # Threads of a part, NUM_CORES unless set here, and its own variables in CI_ARGS_part
 # (ODB=$(PLACED_ODB), say, for a check that reads the routed design by default)
-# ECO 2's mutants take 4 of the CI machine's 15 cores, each bench and coverage 2 and
-# the flow 8.
+# The mutants of each ECO take 4 of the CI machine's 15 cores, each bench and coverage
+# 2 and the flow 8.
 CI_CORES_eco2-mutants = 4
 CI_CORES_eco2-bench = 2
 CI_CORES_eco2-coverage = 2
+CI_CORES_eco3-mutants = 4
+CI_CORES_eco3-bench = 2
+CI_CORES_eco3-coverage = 2
 CI_CORES_bench = 2
 CI_ARGS_pads-fault-check = ODB=$(PLACED_ODB) PADS_TABLE=$(CI_LOGS)/pads.rst PADS_IMAGE=$(CI_LOGS)/bond_diagram.png
 
@@ -121,6 +125,8 @@ $(CI_PLACED_CHECKS:%=ci-%): ci-place
 ci-eco1-phase-proof ci-eco1-phase-proof-fault-check ci-eco1-sources-fault-check: ci-eco1-sources
 ci-eco1-reset-proof ci-eco1-reset-proof-fault-check: ci-eco1-sources
 ci-eco2-bench ci-eco2-mutants ci-eco2-coverage ci-eco2-sources-fault-check: ci-eco2-sources
+ci-eco3-bench ci-eco3-mutants ci-eco3-coverage: ci-eco3-sources ci-eco3-constraints
+ci-eco3-constraints-fault-check: ci-eco3-constraints
 ci-latency-fault-check: ci-latency
 ci-utilization-fault-check: ci-utilization
 

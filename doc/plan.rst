@@ -1046,6 +1046,15 @@ energies and register reads with the reference model. Its runs are:
    * - ``dither``
      - Several dither cycles with steps in both directions, equal energies, and
        a host offset write in the update cycle.
+   * - ``bus_reset`` (from release 1.3)
+     - Two soft resets during a readout, one with ``pix_clk`` rising at W + 1
+       and one with it falling, on a valid pixel and in line blanking. The bus
+       must keep its value until the first falling edge and then stay idle, and
+       a later frame must match the model.
+   * - ``dither_pause`` (from release 1.3)
+     - Capture disabled at the last sample of a frame and enabled again after a
+       pause shorter or longer than the readout, before the X update in one run
+       and before the Y update in the other. Each update must match the model.
 
 The project's scripts cover what the sign-off command does not measure.
 

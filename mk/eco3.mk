@@ -15,14 +15,15 @@ eco3-sources:
 # of the constraints. The copy is whole, because the flow finds the constraints and its
 # other scripts in one folder.
 ECO3_SCRIPTS = $(ECO3)/scripts
+ECO3_SDC_PATCH = eco/eco3/sdc.patch
 
 .PHONY: eco3-constraints
 eco3-constraints:
 	@mkdir -p $(ECO3)
 	@rm -rf $(ECO3_SCRIPTS).new && cp -r flow $(ECO3_SCRIPTS).new
-	@out=$$(patch -d $(ECO3_SCRIPTS).new -p2 --fuzz=0 --no-backup-if-mismatch --reject-file=- < eco/eco3/sdc.patch) \
+	@out=$$(patch -d $(ECO3_SCRIPTS).new -p2 --fuzz=0 --no-backup-if-mismatch --reject-file=- < $(ECO3_SDC_PATCH)) \
 	  || { echo "$$out"; rm -rf $(ECO3_SCRIPTS).new; exit 1; }; \
-	if echo "$$out" | grep -q "offset\|fuzz"; then echo "$$out"; echo "eco3: eco/eco3/sdc.patch does not apply exactly"; \
+	if echo "$$out" | grep -q "offset\|fuzz"; then echo "$$out"; echo "eco3: $(ECO3_SDC_PATCH) does not apply exactly"; \
 	  rm -rf $(ECO3_SCRIPTS).new; exit 1; fi
 	@if diff -rq $(ECO3_SCRIPTS).new $(ECO3_SCRIPTS) > /dev/null 2>&1; then rm -rf $(ECO3_SCRIPTS).new; \
 	  else rm -rf $(ECO3_SCRIPTS) && mv $(ECO3_SCRIPTS).new $(ECO3_SCRIPTS); fi
@@ -33,10 +34,10 @@ eco3-bench: eco3-sources eco3-constraints
 	signoff run $(ECO3_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/eco3_bench -j $(NUM_CORES)
 
 # Mutants and coverage alone, so that CI can run them beside the bench
-eco3-mutants: eco3-sources
+eco3-mutants: eco3-sources eco3-constraints
 	signoff run $(ECO3_CONFIG) --only mutants --out $(BUILD)/signoff/eco3_mutants -j $(NUM_CORES)
 
-eco3-coverage: eco3-sources
+eco3-coverage: eco3-sources eco3-constraints
 	signoff run $(ECO3_CONFIG) --only coverage --out $(BUILD)/signoff/eco3_coverage -j $(NUM_CORES)
 
 # All function checks in one run
@@ -142,3 +143,46 @@ eco3-signoff-run:
 eco3-constraints-timing: eco3-constraints
 	signoff run $(ECO2_CONFIG) -D constraints=$(ECO3_SCRIPTS)/sdc --only timing \
 	  --out $(BUILD)/signoff/eco3_constraints_release12 -j $(NUM_CORES)
+
+# Every own check on the ECO 3 database and the patched sources
+# The checks that read the sign-off run's parasitics wait for it, and the others can run
+# beside it.
+ECO3_CHECK_VARS = CHECKS=$(ECO3)/checks ODB=$(ECO3_ODB) SCAN_ODB=$(ECO3_ODB) LATENCY_ODB=$(ECO3_ODB) \
+	FLOORPLAN_ODB=$(ECO3_ODB) SPEF_DIR=$(ECO3_SIGNOFF)/parasitics IR_DIR=$(ECO3_SIGNOFF)/ir \
+	ANTENNA_GDS=$(ECO3_RESULTS)/nefyn_lsr.gds XCHECK_SOURCES=$(ECO3_SRC) XCHECK_DESIGN=eco/eco3/design.json \
+	XCHECK_BENCH=$(ECO3_SRC)/tests/xcheck XCHECK_BUILD=$(ECO3)/xcheck LATENCY_BENCH=$(ECO3_SRC)/tests/latency \
+	LATENCY_NETLIST_NAME=eco3_final SPARES_ODB=$(ECO3_ODB)
+ECO3_LAYOUT_CHECKS = $(ECO2_LAYOUT_CHECKS)
+ECO3_PARASITIC_CHECKS = $(ECO2_PARASITIC_CHECKS)
+
+define eco3_checks
+@failed=""; \
+for check in $(1); do \
+  echo "eco3-own-checks: $$check"; \
+  $(MAKE) --no-print-directory $$check $(ECO3_CHECK_VARS) > $(ECO3)/own_$$check.log 2>&1 || failed="$$failed $$check"; \
+  tail -n 2 $(ECO3)/own_$$check.log; \
+done; \
+if [ -n "$$failed" ]; then echo "eco3-own-checks: failed:$$failed"; exit 1; fi; \
+echo "eco3-own-checks: all passed: $(1)"
+endef
+
+.PHONY: eco3-own-checks eco3-own-checks-layout eco3-own-checks-parasitics
+eco3-own-checks-layout: eco3-sources
+	$(call eco3_checks,$(ECO3_LAYOUT_CHECKS))
+
+eco3-own-checks-parasitics:
+	$(call eco3_checks,$(ECO3_PARASITIC_CHECKS))
+
+eco3-own-checks: eco3-own-checks-layout eco3-own-checks-parasitics
+
+# The constraint patch step must reject a patch that needs an offset
+.PHONY: eco3-constraints-fault-check
+eco3-constraints-fault-check:
+	@mkdir -p $(ECO3)
+	@if $(MAKE) --no-print-directory eco3-constraints ECO3_SCRIPTS=$(ECO3)/scripts_fault \
+	    ECO3_SDC_PATCH=tests/cases/eco3_sdc_shifted.patch > $(ECO3)/constraints_fault.log 2>&1; then \
+	  echo "eco3: the shifted constraint patch was applied, but it must fail"; exit 1; \
+	fi
+	@grep "does not apply exactly" $(ECO3)/constraints_fault.log
+	@rm -rf $(ECO3)/scripts_fault $(ECO3)/scripts_fault.new
+	@echo "eco3: the constraint patch step rejects a patch that needs an offset"

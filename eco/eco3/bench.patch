@@ -17,7 +17,7 @@ diff --git a/tb/bench_bus_reset.svh b/tb/bench_bus_reset.svh
 new file mode 100644
 --- /dev/null
 +++ b/tb/bench_bus_reset.svh
-@@ -0,0 +1,133 @@
+@@ -0,0 +1,132 @@
 +// Pixel bus at a soft reset
 +
 +  localparam int LINE_CLOCKS = 132;
@@ -122,9 +122,8 @@ new file mode 100644
 +        return;
 +      end
 +    end
-+    wanted = rising ? "kept" : "idle";
-+    $display("bench: soft reset taken at clk edge W = %0d in %s (%s): bus %s at W + 1, idle from W + %0d", reset_edge,
-+             place, bus_text(held), wanted, idle_edge - reset_edge);
++    wanted = rising ? "kept at W + 1 and idle from W + 2" : "idle from W + 1";
++    $display("bench: soft reset taken at clk edge W = %0d in %s (%s): bus %s", reset_edge, place, bus_text(held), wanted);
 +  endtask
 +
 +  //-------------------------------------------------------------------
@@ -469,6 +468,60 @@ diff --git a/tb/bench_pixel.svh b/tb/bench_pixel.svh
          end
          if (irq && !irq_previous) begin
            irq_edge = edge_count;
+diff --git a/tb/bench_status.svh b/tb/bench_status.svh
+--- a/tb/bench_status.svh
++++ b/tb/bench_status.svh
+@@ -9,9 +9,9 @@
+   localparam bit [6:0] ADDR_UNUSED = 7'h07;
+   localparam int HISTORY = 1 << 16;
+ 
+-  // ID fields from release 1.2
++  // ID fields from release 1.3
+   localparam bit [23:0] PART_CODE = 24'h4C_5352;
+-  localparam bit [7:0] REVISION_CODE = 8'h03;
++  localparam bit [7:0] REVISION_CODE = 8'h04;
+ 
+   // port levels after each clk edge, by edge number
+   bit irq_history[HISTORY];
+@@ -300,7 +300,7 @@
+     write_irq_steady(ADDR_ID, 32'hFFFF_FFFF, 1'b1, "an ID write of 0xFFFFFFFF");
+     read_irq_steady(ADDR_STATUS, 32'h8, STATUS_FIXED, 1'b1, "the first STATUS read after an ID write of 0xFFFFFFFF");
+     read_irq_steady(ADDR_STATUS, 32'h8, STATUS_FIXED, 1'b1, "the second STATUS read after an ID write of 0xFFFFFFFF");
+-    spi_expect(ADDR_ID, 32'h4C53_5203);
++    spi_expect(ADDR_ID, 32'h4C53_5204);
+     write_irq_steady(ADDR_UNUSED, 32'hFFFF_FFFF, 1'b1, "a write of 0xFFFFFFFF to the unused address 0x07");
+     spi_expect(ADDR_UNUSED, 32'h0);
+     write_irq_steady(ADDR_IRQ_ENABLE, 32'hD, 1'b1, "IRQ_ENABLE written 0xD with reserved bit 3");
+@@ -414,24 +414,24 @@
+ 
+     // identifier, its two codes and writes that must leave it
+     if (ID_VALUE != {PART_CODE, REVISION_CODE}) begin
+-      fail($sformatf("the model's ID_VALUE is 0x%08h, but ID reads 0x%08h from release 1.2", ID_VALUE,
++      fail($sformatf("the model's ID_VALUE is 0x%08h, but ID reads 0x%08h from release 1.3", ID_VALUE,
+                      {PART_CODE, REVISION_CODE}));
+     end
+-    spi_expect(ADDR_ID, 32'h4C53_5203);
++    spi_expect(ADDR_ID, 32'h4C53_5204);
+     expect_id("at the second of two reads in a row");
+-    id_writes = '{32'h0000_0000, 32'hFFFF_FFFF, ~32'h4C53_5203, 32'h4C53_5202};
++    id_writes = '{32'h0000_0000, 32'hFFFF_FFFF, ~32'h4C53_5204, 32'h4C53_5203};
+     foreach (id_writes[i]) begin
+       spi_write(ADDR_ID, id_writes[i]);
+       expect_id($sformatf("after an ID write of 0x%08h", id_writes[i]));
+     end
+-    $display("bench: ID keeps part code 0x4C5352 and revision code 0x03 through writes of 0, 0xFFFFFFFF, its complement and 0x4C535202");
++    $display("bench: ID keeps part code 0x4C5352 and revision code 0x04 through writes of 0, 0xFFFFFFFF, its complement and 0x4C535203");
+ 
+     // bits that read back
+     spi_write(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF);
+     spi_expect(ADDR_IRQ_ENABLE, 32'h0000_0007);
+     spi_write(ADDR_STATUS, 32'hFFFF_FFFF);
+     spi_expect(ADDR_STATUS, 32'h0, STATUS_FIXED);
+-    $display("bench: ID reads 0x4C535203, IRQ_ENABLE holds bits 0 to 2 and reserved bits read 0");
++    $display("bench: ID reads 0x4C535204, IRQ_ENABLE holds bits 0 to 2 and reserved bits read 0");
+ 
+     // frame done after each lever
+     test_levers();
 diff --git a/tb/bench_tests.svh b/tb/bench_tests.svh
 --- a/tb/bench_tests.svh
 +++ b/tb/bench_tests.svh

@@ -81,7 +81,11 @@
       "+test=spi +seed=9",
       "+test=frame_length +seed=10",
       "+test=dither +seed=11",
-      "+test=readout_status +seed=12"
+      "+test=readout_status +seed=12",
+      "+test=bus_reset +seed=13 +rising=line",
+      "+test=bus_reset +seed=14 +rising=blanking",
+      "+test=dither_pause +seed=15 +long_pause=x",
+      "+test=dither_pause +seed=16 +long_pause=y"
     ]
   },
   "spec": "doc/plan.rst",
