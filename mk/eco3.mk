@@ -73,7 +73,9 @@ eco3-cones: eco2 eco3-synth eco3-constraints
 	yosys -q -l $(ECO3_CONES)/patched.log -p "$(call ECO1_FLATTEN,$(ECO3_SYNTH),$(ECO3_CONES)/patched.json)"
 	python3 eco/eco3/cones.py $(firstword $(ECO1_LIBERTY)) $(ECO3_CONES)/start.json $(ECO3_CONES)/patched.json \
 	  $(ECO3_CONES)/cones.tcl --boundary 'u_core/u_regs/u_revision_u_bit*_u_cell' \
-	  --reuse-under u_core/u_readout/ --reuse-under u_core/u_sharpness/ --reuse-under u_core/u_regs/
+	  --reuse-under u_core/u_readout/ --reuse-under u_core/u_sharpness/ --reuse-under u_core/u_regs/ \
+	  --new 'u_core/u_sharpness/readouts_odd*' --new 'u_core/u_sharpness/pair_plus_sharper*' \
+	  --new 'u_core/u_sharpness/pair_minus_sharper*'
 
 # The ECO stage on release 1.2's database
 # The steps are those of ECO 2's stage without the islands, with ECO 1's hookup of new

@@ -30,10 +30,12 @@ OWN_CHECKS = scan-shift scan-shift-fault-check xcheck xcheck-fault-check latency
 # Rebuild release 1.0 to the finished GDS, apply ECO 1 and ECO 2, sign off release 1.2
 # with every own check on its database, and write its hand-off views, pad list, bus plan
 # and layout picture
-# Release 1.2's sign-off runs beside the own checks that read only its layout, and the
-# checks that read its parasitics and drop analysis follow. Every step runs even when an
-# earlier one fails, and the target fails at the end. Each make is -j1, because a
-# jobserver let the flow's report and GDS steps of one call run together.
+# Release 1.2's sign-off runs beside the own checks that read only its layout. The hand
+# mutations follow, beside the checks that read its parasitics and drop analysis: run
+# beside the sign-off, their bench builds and the command's took the 47 GB machine out
+# of memory twice. Every step runs even when an earlier one fails, and the target fails
+# at the end. Each make is -j1, because a jobserver let the flow's report and GDS steps
+# of one call run together.
 SIGNOFF_LOGS = $(BUILD)/signoff_steps
 signoff: finish gds
 	@mkdir -p $(SIGNOFF_LOGS)
@@ -41,18 +43,19 @@ signoff: finish gds
 	echo "signoff: ECO 1 and ECO 2 stages and release 1.2's GDS, log $(SIGNOFF_LOGS)/eco2.log"; \
 	$(MAKE) --no-print-directory -j1 eco2-gds > $(SIGNOFF_LOGS)/eco2.log 2>&1 || status=1; \
 	grep "^eco[12]: \|^cones: [0-9]" $(SIGNOFF_LOGS)/eco2.log | grep -v "^eco[12]: placed\|^eco[12]: removed"; \
-	echo "signoff: release 1.2's own checks on its layout and the hand mutations beside its sign-off"; \
+	echo "signoff: release 1.2's own checks on its layout beside its sign-off"; \
 	$(MAKE) --no-print-directory -j1 eco2-own-checks-layout > $(SIGNOFF_LOGS)/eco2_checks.log 2>&1 & checks=$$!; \
+	$(MAKE) --no-print-directory -j1 eco2-signoff-run || status=1; \
+	wait $$checks || status=1; \
+	cat $(SIGNOFF_LOGS)/eco2_checks.log; \
+	echo "signoff: the hand mutations beside the checks on release 1.2's parasitics"; \
 	{ s=0; $(MAKE) --no-print-directory -j1 eco1-probes NUM_CORES=4 || s=1; \
 	  $(MAKE) --no-print-directory -j1 eco1-probes-fault-check NUM_CORES=4 || s=1; exit $$s; } \
 	  > $(SIGNOFF_LOGS)/probes.log 2>&1 & probes=$$!; \
-	$(MAKE) --no-print-directory -j1 eco2-signoff-run || status=1; \
-	wait $$checks || status=1; \
-	wait $$probes || status=1; \
-	cat $(SIGNOFF_LOGS)/eco2_checks.log; \
-	grep "^probes:\|caught\|NOT CAUGHT" $(SIGNOFF_LOGS)/probes.log; \
 	$(MAKE) --no-print-directory -j1 eco2-own-checks-parasitics || status=1; \
 	$(MAKE) --no-print-directory -j1 eco2-release || status=1; \
+	wait $$probes || status=1; \
+	grep "^probes:\|caught\|NOT CAUGHT" $(SIGNOFF_LOGS)/probes.log; \
 	exit $$status
 
 # Releases 1.0 and 1.1 as their release run made them: release 1.0 to the finished GDS

@@ -42,6 +42,8 @@ def main():
                         help="instances that end a cone, as in the database, such as the revision cells")
     parser.add_argument("--reuse-under", action="append", default=[],
                         help="reuse only nets whose driver's name starts with one of these")
+    parser.add_argument("--new", action="append", default=[], help="name of a register that the patch adds")
+    parser.add_argument("--spare-prefix", default="spare_", help="name prefix of the spare cells")
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
     random.seed(args.seed)
@@ -64,7 +66,9 @@ def main():
         return folded if any(fnmatch.fnmatchcase(folded, pattern) for pattern in args.boundary) else name
 
     patched = Netlist(args.patched, args.top, functions, leaves, sequential, args.boundary, rename)
-    start_registers = start.registers()
+    # Leave out the spare flip-flops of ECO 2, which only the database has
+    start_registers = {name: cell for name, cell in start.registers().items()
+                       if not name.startswith(args.spare_prefix)}
     patched_registers = patched.registers()
 
     # Check that the boundary cells are in the database, and find those whose input moves
@@ -91,6 +95,30 @@ def main():
                 reties.append((name, pin, level))
                 print(f"cones: boundary cell {name} {pin} to the tie-{level} net")
 
+    # Match the registers that synthesis merged the other way
+    # Synthesis keeps one of two equal registers, and which one can change with the
+    # patch. A register that only the database has takes the name of one that only the
+    # patched netlist has when their clock, reset and data are equal, so that their
+    # outputs are one signal. Matching repeats while it finds pairs, since the data of
+    # one pair can depend on another.
+    def register_key(netlist, cell):
+        return tuple(netlist.value(cell["connections"][pin][0]) for pin in eco2.REGISTER_PINS)
+
+    while True:
+        start_only = {name: register_key(start, start_registers[name])
+                      for name in set(start_registers) - set(patched_registers)}
+        patched_only = {register_key(patched, patched_registers[name]): name
+                        for name in sorted(set(patched_registers) - set(start_registers))}
+        pairs = {patched_only[key]: name for name, key in start_only.items() if key in patched_only}
+        if not pairs:
+            break
+        for old, new in sorted(pairs.items()):
+            print(f"cones: {old} of the patched netlist is {new} of the database")
+        patched.cells = {pairs.get(name, name): cell for name, cell in patched.cells.items()}
+        patched.driver = {bit: (pairs.get(name, name), pin) for bit, (name, pin) in patched.driver.items()}
+        patched.values = {}
+        patched_registers = patched.registers()
+
     # Stop on a register that the patch removes, which this ECO does not handle
     gone = sorted(set(start_registers) - set(patched_registers))
     if gone:
@@ -99,13 +127,24 @@ def main():
     # Compare the function at each register pin that synthesis gives
     # A new register, or a changed reset, takes the clock and reset nets of its nearest
     # peer, a register of the same clock and reset in the patched netlist.
-    added = sorted(set(patched_registers) - set(start_registers))
+    # Take as new only the registers that the patch names, and leave out the others
+    # that only the patched netlist has, which the flow removed because nothing reads
+    # them. A cone that reaches one of those stops with a message, since the net is not
+    # in the database.
+    added = []
+    for name in sorted(set(patched_registers) - set(start_registers)):
+        if any(fnmatch.fnmatchcase(name, pattern) for pattern in args.new):
+            added.append(name)
+        else:
+            print(f"cones: {name} is not in the database, which has no load for it")
+    if len(added) != len(args.new):
+        sys.exit(f"cones: {len(added)} new registers match the {len(args.new)} names given")
     changed = []
     reset_changed = []
     for name in added:
         print(f"cones: new register {name} ({patched_registers[name]['type']})")
     for name, cell in sorted(patched_registers.items()):
-        if name in added:
+        if name not in start_registers:
             continue
         old = start_registers[name]
         for pin in eco2.REGISTER_PINS:

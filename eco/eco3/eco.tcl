@@ -701,8 +701,10 @@ if {$step eq "apply"} {
   }
 
   # Buffer the reused nets that the new loads take over the fanout limit
-  # The buffer takes the new loads, and as many of the old ones as the net must give
-  # up, those nearest to the new loads first, and it is placed at the new loads' centre.
+  # The buffers take the new loads, and as many of the old ones as the net must give
+  # up, those nearest to the new loads first. A net with more than eight loads to move
+  # gets a buffer for each group of up to eight, grouped in order of x, and each buffer
+  # is placed at the centre of its loads.
   set buffered 0
   foreach name [dict keys $reused_nets] {
     set net [$block findNet $name]
@@ -718,8 +720,7 @@ if {$step eq "apply"} {
         lappend new_loads $iterm
       }
     }
-    set excess [expr {[llength $new_loads] + [llength $old_loads] - $max_fanout}]
-    if {$excess <= 0} {
+    if {[llength $new_loads] + [llength $old_loads] <= $max_fanout} {
       continue
     }
     set centre_x 0
@@ -733,23 +734,44 @@ if {$step eq "apply"} {
       lassign [[$iterm getInst] getLocation] x y
       list [expr {abs($x - $centre_x) + abs($y - $centre_y)}] $iterm
     }]]
+
+    # Find the fewest buffers for which the net keeps at most eight loads
+    set buffers [expr {([llength $new_loads] + $max_fanout - 1) / $max_fanout}]
+    while {1} {
+      set give [expr {max(0, [llength $old_loads] + $buffers - $max_fanout)}]
+      if {[llength $new_loads] + $give <= $buffers * $max_fanout} {
+        break
+      }
+      incr buffers
+    }
     set moved $new_loads
-    foreach pair [lrange $old_loads 0 [expr {[llength $old_loads] - $max_fanout}]] {
+    foreach pair [lrange $old_loads 0 [expr {$give - 1}]] {
       lappend moved [lindex $pair 1]
     }
-    if {[llength $moved] > $max_fanout} {
-      error "eco3: $name needs more than one buffer for [llength $moved] loads"
+    set moved [lsort -integer -index 0 [lmap iterm $moved {
+      list [lindex [[$iterm getInst] getLocation] 0] $iterm
+    }]]
+    set size [expr {([llength $moved] + $buffers - 1) / $buffers}]
+    for {set first 0} {$first < [llength $moved]} {incr first $size} {
+      set group [lmap pair [lrange $moved $first [expr {$first + $size - 1}]] {lindex $pair 1}]
+      set x 0
+      set y 0
+      foreach iterm $group {
+        lassign [[$iterm getInst] getLocation] px py
+        set x [expr {$x + $px / [llength $group]}]
+        set y [expr {$y + $py / [llength $group]}]
+      }
+      set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] eco3_fanout_[incr buffered]]
+      set output [odb::dbNet_create $block eco3_fanout_net_$buffered]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $output
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $output
+      }
+      place_in_gap $buffer $x $y
+      puts "eco3: $name buffered, [llength $group] of its loads moved to [$buffer getName]"
     }
-    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] eco3_fanout_[incr buffered]]
-    set output [odb::dbNet_create $block eco3_fanout_net_$buffered]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $output
-    foreach iterm $moved {
-      $iterm disconnect
-      $iterm connect $output
-    }
-    place_in_gap $buffer $centre_x $centre_y
-    puts "eco3: $name buffered, [llength $moved] of its loads moved to [$buffer getName]"
   }
 
   # List the registers whose paths the ECO touches
