@@ -20,13 +20,14 @@ ECO3_SDC_PATCH = eco/eco3/sdc.patch
 .PHONY: eco3-constraints
 eco3-constraints:
 	@mkdir -p $(ECO3)
-	@rm -rf $(ECO3_SCRIPTS).new && cp -r flow $(ECO3_SCRIPTS).new
-	@out=$$(patch -d $(ECO3_SCRIPTS).new -p2 --fuzz=0 --no-backup-if-mismatch --reject-file=- < $(ECO3_SDC_PATCH)) \
-	  || { echo "$$out"; rm -rf $(ECO3_SCRIPTS).new; exit 1; }; \
+	@work=$$(mktemp -d $(ECO3_SCRIPTS).new.XXXXXX); \
+	cp -r flow/. $$work/; \
+	out=$$(patch -d $$work -p2 --fuzz=0 --no-backup-if-mismatch --reject-file=- < $(ECO3_SDC_PATCH)) \
+	  || { echo "$$out"; rm -rf $$work; exit 1; }; \
 	if echo "$$out" | grep -q "offset\|fuzz"; then echo "$$out"; echo "eco3: $(ECO3_SDC_PATCH) does not apply exactly"; \
-	  rm -rf $(ECO3_SCRIPTS).new; exit 1; fi
-	@if diff -rq $(ECO3_SCRIPTS).new $(ECO3_SCRIPTS) > /dev/null 2>&1; then rm -rf $(ECO3_SCRIPTS).new; \
-	  else rm -rf $(ECO3_SCRIPTS) && mv $(ECO3_SCRIPTS).new $(ECO3_SCRIPTS); fi
+	  rm -rf $$work; exit 1; fi; \
+	if diff -rq $$work $(ECO3_SCRIPTS) > /dev/null 2>&1; then rm -rf $$work; \
+	  else rm -rf $(ECO3_SCRIPTS) && mv $$work $(ECO3_SCRIPTS); fi
 	@echo "eco3: patched constraints in $(ECO3_SCRIPTS)/sdc"
 
 # Lock, design and bench checks on the patched sources
@@ -186,5 +187,5 @@ eco3-constraints-fault-check:
 	  echo "eco3: the shifted constraint patch was applied, but it must fail"; exit 1; \
 	fi
 	@grep "does not apply exactly" $(ECO3)/constraints_fault.log
-	@rm -rf $(ECO3)/scripts_fault $(ECO3)/scripts_fault.new
+	@rm -rf $(ECO3)/scripts_fault $(ECO3)/scripts_fault.new.*
 	@echo "eco3: the constraint patch step rejects a patch that needs an offset"
