@@ -8,9 +8,9 @@ covers the patch, the stage and its trials, the spare cells as built, the
 sign-off of ECO 2, the own checks on its database and the findings of the
 review of release 1.1. Unless a section says otherwise, the figures come from
 one build, in which release 1.0 and ECO 1 are the kept results of the release
-1.1 run and ECO 2 was made by ``make eco2-gds`` at commit ``afb6497``. The
-release run of 1.2 from a clean checkout has not been made yet (section What
-was not run).
+1.1 run and ECO 2 was made by ``make eco2-gds`` at commit ``afb6497``. Section
+The release 1.2 run gives the release run of commit ``3b4fcab`` from a clean
+checkout.
 
 The patch
 =========
@@ -580,18 +580,94 @@ A clean clone of ``ad1e36e``, beside an earlier stage run, had passed the same
 27 parts in 844 s, and a clean clone of ``8bb1984``, the records' commit, with
 nothing else on the machine, passed them in 713 s.
 
+The release 1.2 run
+===================
+
+``make signoff NUM_CORES=8`` ran on a clean clone of commit ``3b4fcab`` with
+an empty ``build/``, with the specification's locked limits beside the clone,
+from 06:24:50 UTC. It rebuilt release 1.0 to its finished GDS by 08:33 and
+applied ECO 1 and ECO 2 with their GDS by 09:40, while the bench builds of
+the ECO 3 work shared the machine. The ECO 2 stage printed the lines of the
+mended database in section The mended database, word for word: 761 cells
+added, 128 removed, 468 nets to route, one antenna diode in round 1, two held
+nets in round 2, and worst touched slacks of +1.434 ns setup and +0.116 ns
+hold.
+
+The run then failed in two calls of its own. In the first, the kernel's
+out-of-memory killer stopped the sign-off run at 09:59, 19 minutes in, when it
+held 9.5 GB while the hand mutations built their benches beside it, as the
+target had them do, and an ECO 3 stage and ECO 3 bench builds also ran. The
+target was stopped by hand at 10:00. A second ``make signoff`` in the same
+build, from 10:00:15, kept every stage and the GDS and was killed the same way
+at 10:22 (6.6 GB), with the same company. Neither call got as far as the own
+checks on parasitics or the release steps. The rest was made as single steps
+in the same build, with no other sign-off or hand-mutation run on the machine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ran
+   * - ``make eco2-signoff-run`` (``build/signoff/eco2``, --record)
+     - 10:24:01 to 12:47:22 (8,584 s), most of it the kit's extra DRC rules
+   * - ``make eco2-own-checks-layout``, beside the sign-off run
+     - 10:24 to 12:27, all 14 passed
+   * - ``make eco2-own-checks-parasitics``
+     - 11:40 to 11:50, beside the sign-off run once its parasitics and drop analysis were written, all 4 passed
+   * - ``make eco2-release``
+     - 12:49 to 12:52, after the sign-off run, since the hand-off step reads its report; a first call beside the sign-off run wrote the pad list, bus plan and picture but stopped at the hand-off
+   * - ``make eco1-probes`` and its fault check
+     - not run (section What was not run)
+
+``make signoff`` now runs the hand mutations after the sign-off run, beside
+the checks on parasitics (commit ``e169580``).
+
+The sign-off run ended::
+
+    PASS  frozen       7 of 7 items passed, 400 s
+    PASS  equiv        6 of 6 items passed, 1116 s
+    OPEN  routing      5 of 6 items passed, 3869 s
+            fail top_layer: 60 nets above Metal5: adc_clk on TopMetal2 at 105.000 721.000 um, ...
+    PASS  lvs          26 of 26 items passed, 5459 s
+    PASS  drc          3 of 3 items passed, 8584 s
+            note: not counted: 977 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
+    OPEN  goals        6 of 7 items passed, 0 s
+            fail nets_rerouted: 597 (at most 596) [open: ...]
+    SIGNOFF OPEN nefyn_lsr_eco2 (not signed off): 28 passed; open: routing, goals; not applicable: rebuilt, levels, faults, record
+
+Release 1.2 is therefore SIGNOFF OPEN with two pending rows: the ``tool:`` row
+of ``routing: top_layer``, as in releases 1.0 and 1.1, and
+``nefyn_lsr_eco2:goals:nets_rerouted``, 597 against 596, the held net of the
+stage's third round (section The mended database). With the extra rules the
+DRC finds no marker: the two markers of the run on ``afb6497``'s database are
+gone with the filled sites. Setup slack is +1.145 ns, hold +0.030 ns (shift,
+fast), power 68.73 mW, IR drop 0.390%, clock slew 130.6 ps, 31,010 logic
+cells, 602,854 um2 of cells and 2,718,109 um of wire with 269,059 vias.
+Against the run on ``afb6497``'s database, hold moved from +0.031 to +0.030 ns
+and the wire by 122 um; the figures are in ``runs/signoff.csv``.
+
+All 18 own checks passed on the release database: the spare check (32
+islands, 512 spare cells, 1.64% of the logic cells, revision code 0x03), scan
+shift (789, 789, 790 and 788 flip-flops), the four-state check, latency on
+the netlist (10.929 cycles, 11 edges), utilization 53.11%, floorplan rules,
+layers, antenna ratios without the diode credit (0 markers in 31 rules), clock
+tree (insertion 3.251, 2.073 and 1.417 ns, skew 0.388, 0.221 and 0.152 ns) and
+current density (18.9% of the limit at worst), each with its fault check.
+
+The release steps wrote release 1.2's hand-off views under
+``build/eco2/handoff``, the pad list and bond diagram, the bus plan's tables
+and the layout picture, which are committed as they came. Against release
+1.1's, the pad list changed in the line that names the run, and the bus plan
+in its header and in a few slacks and one unit's cell count.
+
 What was not run
 ================
 
-- Release 1.2's release run: ``make signoff`` from a clean checkout with an
-  empty ``build/``. The figures above come from a build that kept release 1.0
-  and ECO 1 from the release 1.1 run, whose sources and scripts are those of
-  this commit apart from the records and the repository-relative bus plan
-  header. Release 1.2's hand-off views, pad list, bond diagram, bus plan and
-  layout picture were not written for the record, and the committed ones are
-  release 1.1's.
-- The hand mutations ran with ECO 1's patched sources and the current bench,
-  at 4 threads, once, beside other work; ``make signoff`` now runs them again.
+- The hand mutations did not run in the release run of 1.2, since both calls
+  that started them were stopped, and there was no time for them after the
+  sign-off run. They ran with ECO 1's patched sources and the current bench,
+  at 4 threads, once, beside other work (section Findings of the review of
+  release 1.1).
 - No edit of a revision cell was made, so the metal-only change of a bit, its
   DRC and its LVS were not tried.
 - The procedures that ECO 2's stage shares with ECO 1's (snapshot, sweep,

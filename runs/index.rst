@@ -163,3 +163,30 @@ routing.
      - 2 (NW.b, pSD.k at removed gates' empty sites), 0 router violations
      - 602,854 um2 of cells, 53.11% routed
      - *ECO 2 and release 1.2*, section Sign-off of ECO 2
+   * - ECO 3 stage, first run on the release 1.2 run's database (pixel bus at a soft reset, dither pairing, ``ID`` 0x4C535204)
+     - routed ECO 3 database, not finished or signed off
+     - -0.971 on the touched paths, flow constraints
+     - not recorded
+     - -0.003 on the touched paths, flow constraints
+     - not applicable
+     - 0 router violations after 4 rounds
+     - 529 cells added, 481 removed
+     - *ECO 3 and release 1.3*, section The stage
+   * - release 1.2's database timed with ECO 3's constraints (SPI inputs from the falling edge, ``adc_dco`` jitter)
+     - ``signoff run --only timing`` on the routed release 1.2 database
+     - +1.145
+     - 0
+     - +0.030 (shift, fast)
+     - not applicable
+     - not run
+     - unchanged
+     - *ECO 3 and release 1.3*, section The constraints
+   * - release 1.2 run: release 1.0 rebuilt, ECO 1 and ECO 2 applied, ``make signoff`` from a clean checkout of ``3b4fcab``, sign-off and release steps finished as single steps
+     - routed ECO 2 database, GDS, signoff in full with ``--record`` (SIGNOFF OPEN), every own check
+     - +1.145
+     - 0
+     - +0.030 (shift, fast)
+     - not applicable
+     - 0 with the kit's extra rules, LVS 26 of 26
+     - 602,854 um2 of cells, 53.11% routed
+     - *ECO 2 and release 1.2*, section The release 1.2 run

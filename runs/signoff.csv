@@ -38,12 +38,12 @@ nefyn_lsr_eco2,core_area_um2,8.59304e+06
 nefyn_lsr_eco2,die_area_um2,1.33663e+07
 nefyn_lsr_eco2,excepted_endpoints,900
 nefyn_lsr_eco2,exceptions,23
-nefyn_lsr_eco2,hold_slack_ns,0.030662
+nefyn_lsr_eco2,hold_slack_ns,0.030076
 nefyn_lsr_eco2,max_delays_ns,11.765
 nefyn_lsr_eco2,multicycles,1
 nefyn_lsr_eco2,period_ns,11.765
-nefyn_lsr_eco2,power_mw,68.7256
-nefyn_lsr_eco2,setup_slack_ns,1.14522
+nefyn_lsr_eco2,power_mw,68.7252
+nefyn_lsr_eco2,setup_slack_ns,1.14523
 nefyn_lsr_eco2,synth_cells,32572
 nefyn_lsr_eco2,timed_endpoints,20269
-nefyn_lsr_eco2,wire_length_um,2.71823e+06
+nefyn_lsr_eco2,wire_length_um,2.71811e+06

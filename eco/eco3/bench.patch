@@ -1,18 +1,23 @@
 diff --git a/tb/bench.json b/tb/bench.json
 --- a/tb/bench.json
 +++ b/tb/bench.json
-@@ -17,6 +17,10 @@
+@@ -7,12 +7,12 @@
+   "timescale": "1ns/1ps",
+   "plusargs": [
+     "+test=workload +seed=1",
+-    "+test=resets +seed=2",
+-    "+test=reset_mix +seed=3",
++    "+test=resets +seed=2 +then=bus_reset +rising=line",
++    "+test=reset_mix +seed=3 +then=bus_reset +rising=blanking",
+     "+test=reset_cycles +seed=4",
+-    "+test=swap +seed=5",
++    "+test=swap +seed=5 +then=dither_pause +long_pause=x",
+     "+test=saturation +seed=6",
+-    "+test=edges +seed=7",
++    "+test=edges +seed=7 +then=dither_pause +long_pause=y",
+     "+test=dco_sweep +seed=8",
      "+test=spi +seed=9",
      "+test=frame_length +seed=10",
-     "+test=dither +seed=11",
--    "+test=readout_status +seed=12"
-+    "+test=readout_status +seed=12",
-+    "+test=bus_reset +seed=13 +rising=line",
-+    "+test=bus_reset +seed=14 +rising=blanking",
-+    "+test=dither_pause +seed=15 +long_pause=x",
-+    "+test=dither_pause +seed=16 +long_pause=y"
-   ]
- }
 diff --git a/tb/bench_bus_reset.svh b/tb/bench_bus_reset.svh
 new file mode 100644
 --- /dev/null
@@ -407,8 +412,8 @@ diff --git a/tb/bench_pixel.svh b/tb/bench_pixel.svh
      cs_high_cycles = 0;
 +    soft_reset_edge_low = -1000000;
 +    soft_reset_edge_high = -1000000;
-+  end
-+
+   end
+ 
 +  initial begin
 +    real commit_time;
 +    longint commit_cycle;
@@ -420,8 +425,8 @@ diff --git a/tb/bench_pixel.svh b/tb/bench_pixel.svh
 +      soft_reset_edge_low = commit_cycle + 3;
 +      soft_reset_edge_high = ($realtime - commit_time < CLOSE_NS) ? commit_cycle + 4 : commit_cycle + 3;
 +    end
-   end
- 
++  end
++
 +  // The bus goes idle at the first edge from W + 1 on at which pix_clk falls,
 +  // and stays idle through the start-up clear
 +  function automatic bit bus_idle_due();
@@ -525,15 +530,53 @@ diff --git a/tb/bench_status.svh b/tb/bench_status.svh
 diff --git a/tb/bench_tests.svh b/tb/bench_tests.svh
 --- a/tb/bench_tests.svh
 +++ b/tb/bench_tests.svh
-@@ -1087,6 +1087,8 @@
+@@ -1071,10 +1071,8 @@
+     spi_write(address, data);
+   endtask
+ 
+-  //-------------------------------------------------------------------
+-  initial begin
+-    #(5.0);
+-    case (test_name)
++  task automatic run_test(string name);
++    case (name)
+       "workload": test_workload();
+       "resets": test_resets();
+       "reset_mix": test_reset_mix();
+@@ -1087,7 +1085,32 @@
        "frame_length": test_frame_length();
        "dither": test_dither();
        "readout_status": test_readout_status();
+-      default: fail($sformatf("unknown test %s", test_name));
 +      "bus_reset": test_bus_reset();
 +      "dither_pause": test_dither_pause();
-       default: fail($sformatf("unknown test %s", test_name));
++      default: fail($sformatf("unknown test %s", name));
      endcase
++  endtask
++
++  //-------------------------------------------------------------------
++  initial begin
++    string next_test;
++    #(5.0);
++    run_test(test_name);
++
++    // Run a second test from rst_n when +then names one
++    // The sign-off command takes at most 12 runs, so the tests of release 1.3 share
++    // runs with earlier ones. The second test boots the chip again, which starts a
++    // new epoch of the model.
++    if ($value$plusargs("then=%s", next_test)) begin
++      spi_lock.get(1);
++      #(random_real(0.5, period_ns - 0.5));
++      rst_n = 1'b0;
++      rst_n_cycle = cycle;
++      $display("bench: rst_n low at cycle %0d, then test %s", cycle, next_test);
++      spi_lock.put(1);
++      repeat (4) @(posedge clk);
++      test_name = next_test;
++      run_test(next_test);
++    end
      pass();
+   end
 diff --git a/tb/bench_track.svh b/tb/bench_track.svh
 --- a/tb/bench_track.svh
 +++ b/tb/bench_track.svh
@@ -556,7 +599,7 @@ diff --git a/tb/bench_track.svh b/tb/bench_track.svh
 diff --git a/tb/nefyn_lsr_tb.sv b/tb/nefyn_lsr_tb.sv
 --- a/tb/nefyn_lsr_tb.sv
 +++ b/tb/nefyn_lsr_tb.sv
-@@ -56,5 +56,7 @@ module nefyn_lsr_tb;
+@@ -56,5 +56,7 @@
    `include "bench_pixel.svh"
    `include "bench_tests.svh"
    `include "bench_status.svh"

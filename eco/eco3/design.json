@@ -71,21 +71,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=resets +seed=2",
-      "+test=reset_mix +seed=3",
+      "+test=resets +seed=2 +then=bus_reset +rising=line",
+      "+test=reset_mix +seed=3 +then=bus_reset +rising=blanking",
       "+test=reset_cycles +seed=4",
-      "+test=swap +seed=5",
+      "+test=swap +seed=5 +then=dither_pause +long_pause=x",
       "+test=saturation +seed=6",
-      "+test=edges +seed=7",
+      "+test=edges +seed=7 +then=dither_pause +long_pause=y",
       "+test=dco_sweep +seed=8",
       "+test=spi +seed=9",
       "+test=frame_length +seed=10",
       "+test=dither +seed=11",
-      "+test=readout_status +seed=12",
-      "+test=bus_reset +seed=13 +rising=line",
-      "+test=bus_reset +seed=14 +rising=blanking",
-      "+test=dither_pause +seed=15 +long_pause=x",
-      "+test=dither_pause +seed=16 +long_pause=y"
+      "+test=readout_status +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

@@ -11,36 +11,58 @@ chip is one flat level, `nefyn_lsr`, in IHP SG13G2 at 85 MHz, with 30,985
 standard cells in release 1.1 (buffers and ties aside), nine SRAM macros and
 an 80-pad ring on a 3,656 um square die.
 
-![Routed and finished layout, release 1.1](runs/layout.png)
+![Routed and finished layout, release 1.2](runs/layout.png)
 
-**Release 1.2** is being built. It is release 1.1's routed database with
-ECO 2 applied, which adds 32 islands of spare cells, so that a later fix can
-be made in the metal and via masks alone, and the revision code of `ID[7:0]`
-in eight revision cells, so that `ID` reads 0x4C535203 (*nefyn-lsr plan*,
-section ECO 2). ECO 2 has been made and signed off on a build that keeps
-release 1.1's results (*ECO 2 and release 1.2*):
+**Release 1.3** is being built as ECO 3 on release 1.2's routed database
+(*nefyn-lsr plan*, section ECO 3; *ECO 3 and release 1.3*). It mends two
+faults of release 1.2: a soft reset cleared the pixel bus at W + 1 even where
+`pix_clk` rose there, and after a pause in the samples between frames that
+outlasted a readout the dither update compared the wrong pair of energies. It
+also corrects two constraints: `spi_mosi` and `spi_cs_n` are timed from the
+falling edge of `spi_sck`, and `adc_dco` is timed with 0.5 ns of
+cycle-to-cycle jitter, the interface now giving its 11.7 ns of variation as
+a slow drift. `ID` reads 0x4C535204. So far:
+
+| ECO 3 step | result | source |
+|---|---|---|
+| new bench tests on release 1.2 | `bus_reset` and `dither_pause` fail as the faults predict, and the port assertion, now run in every cycle, fails `resets`, `reset_mix` and `readout_status` | bench of the patched copy |
+| bench, coverage, mutants on the patched copy | 12 runs pass (the new tests share runs with `resets`, `reset_mix`, `swap` and `edges`); 764 of 764 lines and 313 of 313 branches; 29 of 30 and 19 of 20 mutants caught, the survivors those of release 1.2 | `make eco3-bench`, `eco3-coverage`, `eco3-mutants` |
+| cone step against release 1.2's database | 515 new cells for 3 new and 44 changed registers, 12 registers on another reset, 3 revision cells on the other tie net | `make eco3-cones` |
+| stage | 529 cells added, 481 removed, 0 resized or moved, 851 nets routed in 4 rounds with every other net held, 0 router and antenna violations; touched paths miss in the flow's constraints, worst setup -0.971 ns at `pix_data[0]` and hold -0.003 ns, so this database is not signed off | `make eco3` |
+| release 1.2's layout with ECO 3's constraints | all 8 timing checks pass, setup +1.145 ns, hold +0.030 ns; worst removal +0.050 ns (fast) from `spi_cs_n` | `make eco3-constraints-timing` |
+| sign-off, own checks, release run | not run | |
+
+**Release 1.2** is built from commit `3b4fcab`. It is release 1.1's routed
+database with ECO 2 applied, which adds 32 islands of spare cells, so that a
+later fix can be made in the metal and via masks alone, and the revision code
+of `ID[7:0]` in eight revision cells, so that `ID` reads 0x4C535203
+(*nefyn-lsr plan*, section ECO 2). Its release run, `make signoff` from a
+clean checkout with an empty `build/`, rebuilt release 1.0, applied ECO 1 and
+ECO 2 with the same results as the build of *ECO 2 and release 1.2*, section
+The mended database, and twice lost its sign-off run to the out-of-memory
+killer, so the sign-off and the checks after it were made as single steps in
+the same build (section The release 1.2 run):
+
+| sign-off | verdict | checks passed | open |
+|---|---|---|---|
+| release 1.2, `signoff/nefyn_lsr_eco2.toml` | SIGNOFF OPEN | 28: frozen 7 of 7, equiv 6 of 6, DRC with the kit's extra rules (0 markers), LVS 26 of 26, slack 42 of 42 and the rest | `routing: top_layer`, a `tool:` row; `goals: nets_rerouted` 597 against the bound of 596 |
 
 | ECO 2 target | bound | result | source |
 |---|---|---|---|
-| sign-off of `signoff/nefyn_lsr_eco2.toml` | SIGNOFF PASS, or OPEN with `tool:` rows alone | SIGNOFF FAIL on the database of `afb6497`: 27 passed, 2 DRC markers and the `nets_rerouted` goal failed, `routing: top_layer` open. Both causes are mended in the stage and the goal; the full run on the mended database is not made yet | signoff |
-| islands and spare cells | 1% to 2% of the logic cells, each type within 300 um of every flip-flop | 32 islands, 512 spare cells (1.65%) and 64 ties; largest distance 292.2 um (XNOR2) | `make spare-check` |
+| islands and spare cells | 1% to 2% of the logic cells, each type within 300 um of every flip-flop | 32 islands, 512 spare cells (1.64% of 31,010 logic cells) and 64 ties; largest distance 292.2 um (XNOR2) | `make spare-check` |
 | revision code | each `ID[7:0]` bit on its own revision cell, 0x4C535203 | 8 of 8 bits traced to their own cell, code 0x03 | `make spare-check`, bench `readout_status` |
 | cells added | at most 930: the 512 spares and 64 ties and twice the patch's 177 cells | 761 | signoff frozen, goals |
 | cells removed | only the 128 gates of the replaced cones | 128 | signoff frozen, goals |
 | cells moved, resized | none | 0, 0 | signoff frozen, goals |
-| nets rerouted | at most the 596 whose pins the stage changed | 596 (the run held the bound at 588, written before the fanout buffers) | signoff frozen, goals |
+| nets rerouted | at most the 596 whose pins the stage changed | 597: one held net that the stage routed again came out with other wiring (pending row) | signoff goals |
 | ports, pins, pin order, outline, placement, clock tree | as release 1.1, apart from the new cells and the removed gates | kept | signoff frozen |
 | ECO netlist against the resynthesized patched netlist | proved | 6 of 6 items | signoff equiv |
-| DRC with the kit's extra rules | no marker | 2 (NW.b and pSD.k at two sites of removed gates, which the stage left empty); 0 router violations | signoff drc, routing |
+| DRC with the kit's extra rules | no marker | 0 markers; 0 router violations | signoff drc, routing |
 | own checks on the ECO 2 database | pass, with their bad inputs | all 18 pass | `make eco2-own-checks` |
 | bench, coverage, mutants | as releases 1.0 and 1.1 | 12 runs pass, 100% of 748 lines and 305 branches, 29 of 30 and 19 of 20 | signoff bench, coverage, mutants |
 
-The other figures of that run are release 1.1's within a few picoseconds:
-setup +1.145 ns, hold +0.031 ns (shift, fast), 68.73 mW, IR drop 0.390%, LVS
-26 of 26. Release 1.2's own release run, `make signoff` from a clean checkout
-with an empty `build/`, has not been made yet, so release 1.2 has no release
-commit and is not signed off, and the target table below still comes from the
-release 1.1 run.
+The hand mutations of release 1.1's logic did not run in this release run;
+they ran in the build of *ECO 2 and release 1.2* (16 of 16 caught).
 
 **Release 1.1** is built from commit `805ffff`. It is release 1.0's routed
 database with ECO 1 applied, which adds `STATUS.readout_done`,
@@ -83,32 +105,31 @@ rebuilds its database from them.
 
 ## Targets and results
 
-Figures come from the release 1.1 run on the ECO database:
+Figures come from the release 1.2 run on the ECO 2 database:
 `signoff run --record` (`runs/signoff.csv`) and the own checks named.
 
 | target | specification | result | source |
 |---|---|---|---|
-| setup, mode func | slack >= 0 at every corner, 5% OCV, 0.35 ns uncertainty | slow +1.153 ns (pixel output), +1.305 ns (registers); typical +1.265 / +5.277; fast +1.302 / +7.378 | signoff slack |
-| hold, mode func | slack >= 0, 50 ps uncertainty | slow +0.245 ns, typical +0.141, fast +0.052 | signoff slack |
-| setup and hold, mode shift (20 MHz) | slack >= 0 at every corner | setup +5.357 ns (slow, output); hold +0.231 slow, +0.141 typical, +0.052 fast | signoff slack |
-| insertion delay from the CLK pad | at most 3.5 ns | 3.250 ns slow, 2.073 typical, 1.416 fast | `make clock-tree` |
-| clock skew over registers and SRAM pins | at most 0.6 ns | 0.387 ns slow, 0.221 typical, 0.152 fast | `make clock-tree` |
-| skew among the 13 pixel output registers | one tap | 0.039 ns slow, 0.030 typical, 0.023 fast | `make clock-tree` |
+| setup, mode func | slack >= 0 at every corner, 5% OCV, 0.35 ns uncertainty | slow +1.145 ns (pixel output), +1.304 ns (registers); typical +1.256 / +5.276; fast +1.293 / +7.377 | signoff slack |
+| hold, mode func | slack >= 0, 50 ps uncertainty | slow +0.252 ns, typical +0.141, fast +0.052 | signoff slack |
+| setup and hold, mode shift (20 MHz) | slack >= 0 at every corner | setup +5.365 ns (slow, output); hold +0.231 slow, +0.118 typical, +0.030 fast | signoff slack |
+| insertion delay from the CLK pad | at most 3.5 ns | 3.251 ns slow, 2.073 typical, 1.417 fast | `make clock-tree` |
+| clock skew over registers and SRAM pins | at most 0.6 ns | 0.388 ns slow, 0.221 typical, 0.152 fast | `make clock-tree` |
+| skew among the 13 pixel output registers | one tap | 0.030 ns slow, 0.024 typical, 0.020 fast | `make clock-tree` |
 | clock slew | at most 150 ps | 130.6 ps (typical) | signoff clocks |
-| port register skew, clk | at most 0.5 ns | 0.035 ns slow, 0.024 typical, 0.044 fast | signoff clocks |
-| ADC input, pixel output, SPI budgets | 1 to 9 ns; -2 to 10 ns; 40 ns, at the pins | constraints pass; every port path positive | signoff sdc, slack |
+| ADC input, pixel output, SPI budgets | 1 to 9 ns; -2 to 10 ns; 40 ns, at the pins | constraints pass; every port path positive. With ECO 3's corrected SPI and `adc_dco` constraints the same layout also passes (*ECO 3 and release 1.3*) | signoff sdc, slack |
 | slew, capacitance, fanout | Liberty limits | 0 pins over in both modes at every corner | signoff electrical |
-| capture to last deposit written | at most 11 cycles | 10.984 cycles on release 1.0's RTL, whose datapath the ECO leaves as it is; 10.929 cycles on the ECO netlist (11 edges) | `make latency`, `make latency-netlist` |
+| capture to last deposit written | at most 11 cycles | 10.929 cycles on the ECO 2 netlist (11 edges) | `make latency-netlist` |
 | throughput | 2.0 clk cycles per sample | 2.0 | signoff goals, bench run `workload` |
-| cells | about 31,000 | 30,985 logic cells; 32,528 in the synthesized netlist with buffers and ties | signoff size |
-| power, workload | none set | 68.56 mW at 85 MHz, typical corner (macros 28.7, pads 18.3, clock 9.6) | signoff power |
-| die | 3,656 um square (13,366,336 um2), 52% utilization counting macros | core 2,933 x 2,930 um; 53.01% routed | signoff goals, `make utilization-final` |
-| signal layers | Metal1 to Metal5 | 2,700,012 um of signal wire on Metal2 to Metal5 and 266,247 vias, none on TopMetal1 or TopMetal2 | signoff routing, `make layers` |
-| static IR drop | 3% per rail | 0.389% on VDD (4.67 mV), 0.348% on VSS (4.17 mV), fed from the supply pads | signoff ir |
-| electromigration | within the DC limits | every segment within; worst 18.9% of the limit, Metal1 (VDD) | `make current-density` |
-| DRC, LVS, antenna | no marker, every pin on its net | 0 DRC markers (863 rules, the kit's extra rules among them, and density), LVS 26 of 26 items, 0 antenna violations, 0 router violations | signoff drc, lvs, antenna, routing |
-| antenna ratios with no diode credit | no marker | 0 markers in 31 rules of the kit's deck on the finished GDS of release 1.1 | `make antenna-strict` |
-| scan | four chains within 5%, every bit shifts | 789, 789, 790, 788 flip-flops, 0 mismatches | `make scan-shift` |
+| cells | about 31,000 | 31,010 logic cells; 32,572 in the synthesized netlist with buffers and ties; 512 spare cells and 64 ties | signoff size, `make spare-check` |
+| power, workload | none set | 68.73 mW at 85 MHz, typical corner (macros 28.7, pads 18.3, clock 9.7) | signoff power |
+| die | 3,656 um square (13,366,336 um2), 52% utilization counting macros | core 2,933 x 2,930 um; 53.11% routed | signoff goals, `make utilization-final` |
+| signal layers | Metal1 to Metal5 | 2,718,109 um of signal wire on Metal2 to Metal5 and 269,059 vias, none on TopMetal1 or TopMetal2 | signoff routing, `make layers` |
+| static IR drop | 3% per rail | 0.390% at worst, fed from the supply pads | signoff ir |
+| electromigration | within the DC limits | every segment within; worst 18.9% of the limit, Metal1 | `make current-density` |
+| DRC, LVS, antenna | no marker, every pin on its net | 0 DRC markers (the kit's extra rules among them, and density), LVS 26 of 26 items, 0 antenna violations, 0 router violations | signoff drc, lvs, antenna, routing |
+| antenna ratios with no diode credit | no marker | 0 markers in 31 rules of the kit's deck on the finished GDS of release 1.2 | `make antenna-strict` |
+| scan | four chains within 5%, every bit shifts | 789, 789, 790, 788 flip-flops, 0 mismatches; the spare flip-flops are outside the chains | `make scan-shift` |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% of 748 lines and 305 branches; 29 of 30 and 19 of 20 mutants, both survivors proved equivalent | signoff coverage, mutants; `make mutant-proofs` |
 
 The fast-corner figures on paths that start or end at an SRAM macro rest on
@@ -142,7 +163,10 @@ while `rst_n` is low (`make eco1-reset-proof`, in CI). For ECO 2: the plan of
 spare cells and revision code with its review, the patches and their function
 checks, the cone step against release 1.1's database, the stage with its
 routing of the changed nets beside held wiring, its sign-off configuration,
-the spare check and every own check on its database (`runs/eco2.rst`).
+the spare check and every own check on its database, and the release 1.2 run
+(`runs/eco2.rst`). The interface also gives the minimum `clk` rate for SPI
+traffic and the edges of the FIFO reset, the overrun, `STATUS.spi_late` and a
+soft reset at a frame-done or readout-end edge.
 
 ### Open items
 
@@ -166,21 +190,24 @@ the spare check and every own check on its database (`runs/eco2.rst`).
   exit length of 7 um for metal leaving a bond pad, where each bond pad meets
   its I/O cell, and count none, since both are the kit's cells. They were not
   changed, because the ECO keeps release 1.0's pins.
-- ECO 2's sign-off on the database of `afb6497` failed on two DRC markers
-  (NW.b and pSD.k), at sites of removed gates that the stage left empty, and
-  on a `nets_rerouted` bound written before the stage's fanout buffers. The
-  stage now fills those sites, which leaves no empty site, and the bound
-  counts the buffers' nets. On the mended database the frozen check passes and
-  the command counts 597 rerouted nets against the bound of 596, because one
-  held net that the stage routed again came out with other wiring (pending
-  row `nefyn_lsr_eco2:goals:nets_rerouted`). The full run on the mended
-  database, DRC included, was not made (*ECO 2 and release 1.2*, section The
-  mended database).
-- Release 1.2 has no release run yet: `make signoff` from a clean checkout
-  with an empty `build/`, which rebuilds release 1.0, applies ECO 1 and ECO 2
-  and signs off release 1.2, still has to be made and recorded. Its hand-off
-  views, pad list, bus plan and layout picture are not yet written, and
-  `doc/pads.rst`, `doc/bus_plan.rst` and `runs/layout.png` are release 1.1's.
+- `nefyn_lsr_eco2:goals:nets_rerouted`: the release 1.2 run counts 597
+  rerouted nets against the bound of 596, the nets whose pins the stage
+  changes. In its third routing round the stage routes two held nets again,
+  and one of them, `control_net_853`, comes out with other wiring. The row
+  stays in `signoff/pending` with its cause.
+- Release 1.3 (ECO 3) is being built. Its patches, tests, constraints and
+  function checks pass, and a first stage run made a routed database on which
+  the touched paths miss timing in the flow's constraints (-0.971 ns setup at
+  `pix_data[0]`, -0.003 ns hold) and whose cones copy the `test_mode`
+  multiplexers of the resets from the pad nets. Its sign-off goals and frozen
+  exceptions are not set, and neither its sign-off, its own checks nor a
+  release run has been made (*ECO 3 and release 1.3*).
+- `tests/unit/readout/sharpness_tb.sv`, an early unit testbench that no make
+  target or CI part runs, fails with 46 errors on release 1.0's RTL as on
+  every later copy: it expects `X_OFFSET` to grow when E(0) is above E(1),
+  the opposite of the plan's rule. `tests/unit/readout/readout_tb.sv` expects
+  the bus to go idle one cycle after a soft reset, which release 1.3 changes.
+  Both are left as they are and are not counted as checks.
 - `nefyn_lsr_eco2:routing:top_layer` is the same `tool:` row as releases 1.0
   and 1.1, and `make layers` on the ECO 2 database stands in.
 - No mutant that the command draws lies on the `readout_done` set or clear.
@@ -207,10 +234,10 @@ for `make model` the Debian package `rumur`.
 
 | command | what it does |
 |---|---|
-| `.ci/run` | everything that CI runs (`make ci`): release 1.0's bench, the patch steps of ECO 1 and ECO 2 with their fault cases, ECO 2's function checks with mutants and coverage, the phase and reset proofs with their fault cases, latency and reset simulations, mutant proofs and the sum bound, each with its fault case, the flow to placement, early sign-off, and the floorplan, utilization, layer and pad checks on the placed design |
+| `.ci/run` | everything that CI runs (`make ci`): release 1.0's bench, the patch steps of ECO 1 and ECO 2 with their fault cases, the function checks of ECO 2 and ECO 3 with mutants and coverage, ECO 3's constraint patch step with its fault case, the phase and reset proofs with their fault cases, latency and reset simulations, mutant proofs and the sum bound, each with its fault case, the flow to placement, early sign-off, and the floorplan, utilization, layer and pad checks on the placed design |
 | `make bench`, `make function` | `signoff run --only lock,design,bench`, and the same with mutants and coverage |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish`, `gds` | flow stages under `build/flow`: `eco` repairs slew, load and hold on the extracted routed layout and routes again; `gds` adds seal ring and fill |
-| `make signoff` | release 1.2 from a clean checkout: release 1.0 rebuilt to GDS, ECO 1 and ECO 2 applied, `signoff run` of ECO 2 in full with `--record`, every own check on its database, the hand mutations, and release 1.2's hand-off views, pad list, bus plan and layout picture |
+| `make signoff` | release 1.2 from a clean checkout: release 1.0 rebuilt to GDS, ECO 1 and ECO 2 applied, `signoff run` of ECO 2 in full with `--record`, every own check on its database, release 1.2's hand-off views, pad list, bus plan and layout picture, and the hand mutations after the sign-off run |
 | `make signoff-1.1` | releases 1.0 and 1.1 as their release run made them, each signed off in full with its own checks; the recorded figures of both come from that run |
 | `make handoff` | GDS, LEF, Liberty for each corner, netlists, SPEF and resolved SDC under `build/handoff` |
 | `make pads`, `make bus-plan` | pad list and bond diagram, and the bus plan's tables, from the routed database |
@@ -227,6 +254,9 @@ for `make model` the Debian package `rumur`.
 | `make eco2-sources`, `eco2-bench`, `eco2-mutants`, `eco2-coverage`, `eco2-function` | ECO 2's patches applied after ECO 1's to a copy under `build/eco2/src`, and its function checks |
 | `make eco2-synth`, `eco2-cones`, `eco2`, `eco2-gds` | the patched copy synthesized, the cones against a netlist of release 1.1's database, the ECO 2 stage on that database, and its GDS with seal ring and fill |
 | `make eco2-signoff`, `eco2-own-checks`, `eco2-release` | `signoff run` of `signoff/nefyn_lsr_eco2.toml` with `--record`, every own check on the ECO 2 database, the spare check among them, and release 1.2's hand-off views, pad list, bus plan and layout picture |
+| `make eco3-sources`, `eco3-constraints`, `eco3-bench`, `eco3-mutants`, `eco3-coverage`, `eco3-function` | ECO 3's patches applied after ECO 2's to a copy under `build/eco3/src`, its constraint patch applied to a copy of the flow scripts under `build/eco3/scripts`, and its function checks |
+| `make eco3-synth`, `eco3-cones`, `eco3`, `eco3-gds`, `eco3-signoff`, `eco3-own-checks` | the patched copy synthesized, the cones against a netlist of release 1.2's database, the ECO 3 stage on that database, its GDS, its sign-off and own checks (being built) |
+| `make eco3-constraints-timing` | release 1.2's layout timed with ECO 3's constraints |
 | `make spare-check` | the spare islands, their hook-up and reach, and each `ID[7:0]` bit traced to its revision cell (`spare-check-fault-check` must see three bad copies fail) |
 
 `build/` is meant to be a link to a folder outside the checkout; every result
@@ -243,4 +273,5 @@ is rebuilt from the committed files.
 - `doc/gds_finishing.rst`: seal ring and fill
 - `runs/index.rst`: the table of runs and their records
 - `runs/eco1.rst`: ECO 1, its stage, sign-off and own checks
-- `runs/eco2.rst`: ECO 2, its stage and trials, the spare cells as built, sign-off and own checks
+- `runs/eco2.rst`: ECO 2, its stage and trials, the spare cells as built, sign-off and own checks, and the release 1.2 run
+- `runs/eco3.rst`: ECO 3, its patches, tests, constraints, cone step and stage so far
