@@ -230,8 +230,44 @@ reuses only nets driven in ``readout``, ``sharpness`` and the register file.
 Reusing the datapath reset net, the nearest copy of it, would leave ten
 cells and two long nets out of the ECO, and is the next change to the step.
 
+Function checks of the patched copy
+===================================
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make eco3-bench`` (lock, design, bench)
+     - 12 of 12 runs pass, with ``bus_reset`` and ``dither_pause`` run after
+       ``resets``, ``reset_mix``, ``swap`` and ``edges`` (1,153 s at 2
+       threads beside the release run)
+   * - ``make eco3-coverage``
+     - 764 of 764 lines and 313 of 313 branches
+   * - ``make eco3-mutants``
+     - 29 of 30 and 19 of 20 caught. The survivors are release 1.2's two,
+       ``readout.sv`` line 96 (95 before the new port) and
+       ``frame_control.sv`` line 72, which ``make mutant-proofs`` proves on
+       the frozen sources.
+   * - ``make xcheck`` on the copy
+     - pass, 8 phases, no unknown value
+
 What was not run
 ================
 
-- ECO 3's sign-off, its own checks and release 1.3's release run.
-- The mutant and coverage runs of ECO 3's patched copy.
+- ECO 3's sign-off, its own checks, its hand-off views and release 1.3's
+  release run. The frozen exceptions and goals of
+  ``signoff/nefyn_lsr_eco3.toml`` are not written yet.
+- The failing paths of the stage's database were not read, and the cone
+  step's reuse of the datapath reset net is not made.
+- The command's ``equiv`` check was not run on ECO 3. Synthesis of the patched
+  copy keeps ``deposit1[32]`` to ``deposit1[36]`` of ``scatter`` where the
+  database keeps ``deposit0[32]`` to ``deposit0[36]``; the cone step matches
+  them by function, but whether the command matches them too is not known.
+- ``latency`` and ``latency-netlist`` were not run on ECO 3's copy.
+- The stage and cone step repeat large parts of ECO 2's and ECO 1's
+  (``eco/eco2/eco.tcl``, ``eco/eco1/eco.tcl``, both ``cones.py``), which
+  stay as they are because they make released databases.
+- ``tests/unit/readout/readout_tb.sv`` and ``sharpness_tb.sv``, early unit
+  testbenches that nothing runs, were not brought in line with the patch;
+  ``sharpness_tb.sv`` already fails on release 1.0's RTL.
