@@ -252,6 +252,19 @@ Function checks of the patched copy
    * - ``make xcheck`` on the copy
      - pass, 8 phases, no unknown value
 
+CI
+==
+
+CI now also runs ECO 3's patch step, its constraint patch step with its fault
+case, and its bench, mutants and coverage as three parts. On a clean clone of
+commit ``fd1d95f`` with an empty ``HOME``, alone on the machine, all 33 parts
+passed in 1,723 s, the longest being ``eco3-mutants`` (1,723 s), ``place``
+(1,449 s), ``eco2-mutants`` (1,436 s), ``eco3-coverage`` (1,425 s) and
+``eco3-bench`` (1,313 s)::
+
+    ci: wall time 1723 s, load 2.03 5.95 8.37
+    ci: 33 passed, 0 failed
+
 What was not run
 ================
 
