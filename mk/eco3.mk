@@ -178,6 +178,22 @@ eco3-own-checks-parasitics:
 
 eco3-own-checks: eco3-own-checks-layout eco3-own-checks-parasitics
 
+# Hand-off views, pad list, bus plan and layout picture of release 1.3
+# The hand-off constraints are written from ECO 3's patched copy of the flow scripts.
+ECO3_RELEASE_VARS = ODB=$(abspath $(ECO3_RESULTS)/6_final.odb) SPEF_DIR=$(ECO3_SIGNOFF)/parasitics \
+	SIGNOFF_OUT=$(ECO3_SIGNOFF) HANDOFF=$(ECO3)/handoff HANDOFF_ODB=$(ECO3_RESULTS)/6_final.odb \
+	HANDOFF_GDS=$(ECO3_RESULTS)/nefyn_lsr.gds HANDOFF_STAGES= HANDOFF_FLOW_DIR=$(ECO3_SCRIPTS) \
+	LAYOUT_ODB=$(ECO3_RESULTS)/6_final.odb RELEASE_WORK=$(ECO3)/release \
+	PADS_RUN="the release 1.3 run, recorded in *ECO 3 and release 1.3*"
+
+.PHONY: eco3-release
+eco3-release: eco3-constraints
+	@status=0; \
+	for step in handoff pads bus-plan layout-picture; do \
+	  $(MAKE) --no-print-directory $$step $(ECO3_RELEASE_VARS) || status=1; \
+	done; \
+	exit $$status
+
 # The constraint patch step must reject a patch that needs an offset
 .PHONY: eco3-constraints-fault-check
 eco3-constraints-fault-check:

@@ -15,7 +15,9 @@ RELEASE_FLOW_WORK = $(or $(RELEASE_WORK),$(FLOW_WORK))
 RELEASE_LOGS = $(RELEASE_FLOW_WORK)/logs/ihp-sg13g2/nefyn_lsr/base
 RELEASE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) \
 	WORK_HOME=$(abspath $(RELEASE_FLOW_WORK)) NUM_CORES=$(NUM_CORES) $(FLOW_OVERRIDES)
-HANDOFF_RUN = FLOW_DIR=$(abspath flow) OUT=$(abspath $(HANDOFF)) ODB=$(abspath $(HANDOFF_ODB)) \
+# The constraint files come from the flow scripts' folder, or a later ECO's patched copy.
+HANDOFF_FLOW_DIR ?= flow
+HANDOFF_RUN = FLOW_DIR=$(abspath $(HANDOFF_FLOW_DIR)) OUT=$(abspath $(HANDOFF)) ODB=$(abspath $(HANDOFF_ODB)) \
 	$(RELEASE_ORFS) run RUN_SCRIPT=$(abspath flow/handoff.tcl)
 
 # The project's own checks on the routed design, each with its bad-input case
@@ -25,12 +27,12 @@ OWN_CHECKS = scan-shift scan-shift-fault-check xcheck xcheck-fault-check latency
 	layers layers-fault-check mutant-proofs mutant-proofs-fault-check sum-bound-fault-check \
 	antenna-strict antenna-strict-fault-check
 
-.PHONY: signoff signoff-1.1 signoff-run own-checks handoff check-floorplan-routed
+.PHONY: signoff signoff-1.2 signoff-1.1 signoff-run own-checks handoff check-floorplan-routed
 
-# Rebuild release 1.0 to the finished GDS, apply ECO 1 and ECO 2, sign off release 1.2
-# with every own check on its database, and write its hand-off views, pad list, bus plan
-# and layout picture
-# Release 1.2's sign-off runs beside the own checks that read only its layout. The hand
+# Rebuild release 1.0 to the finished GDS, apply ECO 1, ECO 2 and ECO 3, sign off
+# release 1.3 with every own check on its database, and write its hand-off views, pad
+# list, bus plan and layout picture
+# Release 1.3's sign-off runs beside the own checks that read only its layout. The hand
 # mutations follow, beside the checks that read its parasitics and drop analysis: run
 # beside the sign-off, their bench builds and the command's took the 47 GB machine out
 # of memory twice. Every step runs even when an earlier one fails, and the target fails
@@ -38,6 +40,28 @@ OWN_CHECKS = scan-shift scan-shift-fault-check xcheck xcheck-fault-check latency
 # of one call run together.
 SIGNOFF_LOGS = $(BUILD)/signoff_steps
 signoff: finish gds
+	@mkdir -p $(SIGNOFF_LOGS)
+	@status=0; \
+	echo "signoff: ECO 1, ECO 2 and ECO 3 stages and release 1.3's GDS, log $(SIGNOFF_LOGS)/eco3.log"; \
+	$(MAKE) --no-print-directory -j1 eco3-gds > $(SIGNOFF_LOGS)/eco3.log 2>&1 || status=1; \
+	grep "^eco[123]: \|^cones: [0-9]" $(SIGNOFF_LOGS)/eco3.log | grep -v "^eco[123]: placed\|^eco[123]: removed"; \
+	echo "signoff: release 1.3's own checks on its layout beside its sign-off"; \
+	$(MAKE) --no-print-directory -j1 eco3-own-checks-layout > $(SIGNOFF_LOGS)/eco3_checks.log 2>&1 & checks=$$!; \
+	$(MAKE) --no-print-directory -j1 eco3-signoff-run || status=1; \
+	wait $$checks || status=1; \
+	cat $(SIGNOFF_LOGS)/eco3_checks.log; \
+	echo "signoff: the hand mutations beside the checks on release 1.3's parasitics"; \
+	{ s=0; $(MAKE) --no-print-directory -j1 eco1-probes NUM_CORES=4 || s=1; \
+	  $(MAKE) --no-print-directory -j1 eco1-probes-fault-check NUM_CORES=4 || s=1; exit $$s; } \
+	  > $(SIGNOFF_LOGS)/probes.log 2>&1 & probes=$$!; \
+	$(MAKE) --no-print-directory -j1 eco3-own-checks-parasitics || status=1; \
+	$(MAKE) --no-print-directory -j1 eco3-release || status=1; \
+	wait $$probes || status=1; \
+	grep "^probes:\|caught\|NOT CAUGHT" $(SIGNOFF_LOGS)/probes.log; \
+	exit $$status
+
+# Release 1.2 as its release run made it, with ECO 2 signed off in place of ECO 3
+signoff-1.2: finish gds
 	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
 	echo "signoff: ECO 1 and ECO 2 stages and release 1.2's GDS, log $(SIGNOFF_LOGS)/eco2.log"; \

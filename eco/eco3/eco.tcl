@@ -63,6 +63,7 @@ proc report_touched {stage} {
   }
   puts [format "eco3: %-6s %d touched registers, worst setup %.3f ns (slow), worst hold %.3f ns (fast)" \
     $stage [llength $names] [dict get $worst max] [dict get $worst min]]
+  return $worst
 }
 
 # Write the start database's netlist for the cone step
@@ -262,6 +263,30 @@ proc place_in_gap {inst x y} {
   $inst setLocation $cx [expr {$::core_y + $row * $::row_height}]
   $inst setPlacementStatus PLACED
   dict lappend ::taken $row [list $cx [expr {$cx + $width}]]
+  dict set ::placed [$inst getName] [list $row $cx [expr {$cx + $width}]]
+}
+
+# Give a new cell's sites back to the free runs of its row
+# The span came out of one run, so it joins the runs that end or start at its edges.
+proc release_gap {name} {
+  lassign [dict get $::placed $name] row x0 x1
+  set spans [dict get $::taken $row]
+  set index [lsearch -exact $spans [list $x0 $x1]]
+  if {$index < 0} {
+    error "eco3: the sites of $name are not recorded as taken"
+  }
+  dict set ::taken $row [lreplace $spans $index $index]
+  set runs {}
+  foreach run [lsort -integer -index 0 [concat [dict get $::free $row] [list [list $x0 $x1]]]] {
+    lassign $run r0 r1
+    if {[llength $runs] > 0 && [lindex $runs end 1] == $r0} {
+      lset runs end 1 $r1
+    } else {
+      lappend runs [list $r0 $r1]
+    }
+  }
+  dict set ::free $row $runs
+  dict unset ::placed $name
 }
 
 # Replace the fill cells under the new cells
@@ -788,6 +813,104 @@ if {$step eq "apply"} {
   set out [open $results/eco3_touched.txt w]
   puts $out [join [lsort -unique $touched] "\n"]
   close $out
+
+  # Repair the new paths, with every start net and every start cell but the loads of new
+  # nets held
+  # All nets are estimated from placement: read with the start database's parasitics,
+  # the new nets lose their estimates. The repair sizes and buffers new cells and nets.
+  # The timer cannot buffer a net whose load is held, so the start cells on new nets
+  # are left free, and the step stops if the repair resized any of them. Margins are
+  # those of ECO 1's repair.
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+  set_dont_use $::env(DONT_USE_CELLS)
+  estimate_parasitics -placement
+  set free_loads {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $nets_before [$net getName]]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[dict exists $cells_before [[$iterm getInst] getName]]} {
+        dict set free_loads [[$iterm getInst] getName] 1
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![dict exists $::placed [$inst getName]] && ![dict exists $free_loads [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+  foreach net [$block getNets] {
+    if {[dict exists $nets_before [$net getName]]} {
+      $net setDoNotTouch 1
+    }
+  }
+  report_touched placed
+  repair_design -slew_margin 10 -cap_margin 10
+  if {[dict get [report_touched sized] max] < 0.2} {
+    repair_timing -setup -setup_margin 0.2 -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
+  }
+  if {[dict get [report_touched setup] min] < 0.05} {
+    repair_timing -hold -hold_margin 0.05
+  }
+  foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+  }
+  foreach net [$block getNets] {
+    $net setDoNotTouch 0
+  }
+  set restored 0
+  foreach name [dict keys $free_loads] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco3: the repair removed $name, a start cell"
+    }
+    lassign [dict get $cells_before $name] master x y orient
+    if {[[$inst getMaster] getName] ne $master} {
+      $inst swapMaster [$db findMaster $master]
+      incr restored
+      puts "eco3: $name resized by the repair, put back to $master"
+    }
+    if {[$inst getLocation] ne [list $x $y] || [$inst getOrient] ne $orient} {
+      error "eco3: the repair moved $name, a start cell"
+    }
+  }
+  puts "eco3: [dict size $free_loads] start cells on new nets left free in the repair, $restored put back"
+
+  # Place again each new cell that the repair added or resized
+  # A cell that the repair removed gives its sites back first. A resized cell and a
+  # repair buffer take the free sites nearest the place that the repair left them at.
+  foreach name [dict keys $::placed] {
+    if {[$block findInst $name] eq "NULL"} {
+      release_gap $name
+      puts "eco3: $name removed by the repair"
+    }
+  }
+  set replace {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [$inst getMaster]
+    if {[dict exists $cells_before $name] || [$master getType] eq "CORE_SPACER"} {
+      continue
+    }
+    if {[dict exists $::placed $name]} {
+      lassign [dict get $::placed $name] row x0 x1
+      if {$x1 - $x0 == [$master getWidth] && [lindex [$inst getLocation] 0] == $x0} {
+        continue
+      }
+      release_gap $name
+    }
+    lappend replace $inst
+  }
+  foreach inst $replace {
+    lassign [$inst getLocation] x y
+    place_in_gap $inst [expr {$x + [[$inst getMaster] getWidth] / 2}] $y
+    puts "eco3: [$inst getName] ([[$inst getMaster] getName]) placed again after the repair"
+  }
+  estimate_parasitics -placement
+  report_touched repaired
 
   replace_fills eco3_fill_
 
