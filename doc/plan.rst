@@ -1391,6 +1391,15 @@ database with the patched netlist and lists, beside the changed cones:
 * each revision cell whose input moves to the other tie net of the revision row.
   Release 1.3 moves bits 0, 1 and 2.
 
+The copied cones keep synthesis's smallest cells, which cannot drive the long
+nets between the reset unit, the sharpness unit and the pixel port. Once the
+new cells are placed, the stage repairs slew, capacitance and fanout and then
+setup and hold on the new nets, with every start net held and every start
+cell held but the loads of new nets, which the timer needs free to buffer in
+front of them. A start cell that the repair resizes is put back to its master,
+and each cell that the repair adds or resizes takes the free sites nearest its
+place, so that no start cell moves.
+
 ECO 3's sign-off holds ports, pins, pin order, outline, placement and clock
 tree to release 1.2's database, with the new cells, the new flip-flops on their
 clock leaves and the removed gates excepted, and bounds cells added, removed,

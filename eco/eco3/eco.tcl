@@ -675,16 +675,52 @@ if {$step eq "apply"} {
       puts "eco3: $name $pin on net [$net getName] of [$peer getName], now [net_loads $net] loads"
     }
   }
+
+  # Hang the registers whose reset moves on new reset buffers beside them
+  # Hung straight on the nets of their nearest peers with a load to spare, the pixel
+  # port registers reached peers across the die once the nearest nets were full, and
+  # the core reset's first net, 2 mm longer, broke the slew limit. The registers of
+  # each peer set get a buffer for each group of up to eight, grouped in order of y,
+  # placed at the group's centre, and each buffer takes the reset net of the peer
+  # nearest it that has a load to spare.
+  set reset_groups {}
   foreach {name peers} $eco_resets {
-    set inst [$block findInst $name]
-    set iterm [$inst findITerm RESET_B]
-    set old [[$iterm getNet] getName]
-    $iterm disconnect
-    set peer [nearest_peer $inst $peers RESET_B]
-    set net [[$peer findITerm RESET_B] getNet]
-    $iterm connect $net
-    lappend touched $name
-    puts "eco3: $name RESET_B from $old to net [$net getName] of [$peer getName], now [net_loads $net] loads"
+    dict lappend reset_groups $peers $name
+  }
+  set reset_buffers 0
+  dict for {peers names} $reset_groups {
+    set insts [lsort -integer -index 0 [lmap name $names {
+      set inst [$block findInst $name]
+      list [lindex [$inst getLocation] 1] $inst
+    }]]
+    set count [expr {([llength $insts] + $max_fanout - 1) / $max_fanout}]
+    set size [expr {([llength $insts] + $count - 1) / $count}]
+    for {set first 0} {$first < [llength $insts]} {incr first $size} {
+      set group [lmap pair [lrange $insts $first [expr {$first + $size - 1}]] {lindex $pair 1}]
+      set x 0
+      set y 0
+      foreach inst $group {
+        lassign [$inst getLocation] px py
+        set x [expr {$x + $px / [llength $group]}]
+        set y [expr {$y + $py / [llength $group]}]
+      }
+      set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] eco3_reset_[incr reset_buffers]]
+      set output [odb::dbNet_create $block eco3_reset_net_$reset_buffers]
+      place_in_gap $buffer $x $y
+      set peer [nearest_peer $buffer $peers RESET_B]
+      set net [[$peer findITerm RESET_B] getNet]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $output
+      foreach inst $group {
+        set iterm [$inst findITerm RESET_B]
+        set old [[$iterm getNet] getName]
+        $iterm disconnect
+        $iterm connect $output
+        lappend touched [$inst getName]
+        puts "eco3: [$inst getName] RESET_B from $old to [$output getName]"
+      }
+      puts "eco3: [$buffer getName] drives [llength $group] registers from net [$net getName] of [$peer getName], now [net_loads $net] loads"
+    }
   }
 
   # Stitch each new register into the chain after its nearest peer
