@@ -1,4 +1,4 @@
-# Spare cells and revision code of release 1.2
+# Spare cells and revision code of releases 1.2 and 1.3
 
 SPARES_ODB ?= $(ECO2_ODB)
 SPARES_ISLANDS ?= $(ECO2_RESULTS)/eco2_islands.tsv
@@ -6,8 +6,9 @@ SPARES_CHECKS = $(ECO2)/checks
 SPARES_LOG ?= spares
 
 # Every flip-flop needs a spare of each type within 300 um, and the revision code is
-# the low byte of ID 0x4C535203.
-SPARES_LIMITS = SPARE_REACH_UM=300 SPARE_SHARE_MIN_PCT=1 SPARE_SHARE_MAX_PCT=2 REVISION_CODE=0x03
+# the low byte of ID: 0x03 in release 1.2, 0x04 in release 1.3 (ECO 3's checks set it).
+SPARES_REVISION ?= 0x03
+SPARES_LIMITS = SPARE_REACH_UM=300 SPARE_SHARE_MIN_PCT=1 SPARE_SHARE_MAX_PCT=2 REVISION_CODE=$(SPARES_REVISION)
 SPARES_OPENROAD = openroad -no_init -no_splash -exit -threads $(CHECK_THREADS)
 
 .PHONY: spare-check spare-check-fault-check

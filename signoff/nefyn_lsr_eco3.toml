@@ -183,7 +183,7 @@ extra_rules = true
 # ECO 3's own targets, derived in the ECO record: at most twice the patch's 518
 # synthesized cells (515 cone cells and 3 registers) added, with the repair's buffers
 # and the antenna diodes, only the 481 gates of the replaced cones removed, no start
-# cell moved or resized, and no more nets routed again than the 868 whose pins the stage
+# cell moved or resized, and no more nets routed again than the 867 whose pins the stage
 # changed and 17 (2%) held nets that the router frees beside them
 [[goal]]
 figure = "cells_added"
@@ -199,4 +199,4 @@ figure = "cells_resized"
 max = 0
 [[goal]]
 figure = "nets_rerouted"
-max = 885
+max = 884
