@@ -171,7 +171,25 @@ routing.
      - not applicable
      - 0 router violations after 4 rounds
      - 529 cells added, 481 removed
-     - *ECO 3 and release 1.3*, section The stage
+     - *ECO 3 and release 1.3*, section The first database
+   * - ECO 3 stage at ``b0efcd7``, with the repair of new cells and nets before routing
+     - routed ECO 3 database, not finished or signed off
+     - +3.013 on the touched paths, flow constraints
+     - not recorded
+     - +0.028 on the touched paths, flow constraints
+     - not applicable
+     - 0 router violations after 4 rounds; 9 reset pins over the slew limit (3.19 ns against 2.51) from the reset move
+     - 551 cells added, 481 removed
+     - *ECO 3 and release 1.3*, section The repair
+   * - ECO 3 stage at ``b53110a``, reset buffers for the moved resets, ``make eco3-gds`` and ``signoff run`` in full with ``--record``
+     - routed ECO 3 database, GDS, signoff in full with ``--record`` (SIGNOFF FAIL on goals, whose bound left out the removed gates' nets, and the ``tool:`` row), every own check
+     - +0.723
+     - 0
+     - +0.026 (shift, fast)
+     - not applicable
+     - 0 with the kit's extra rules, LVS 26 of 26, 0 router violations
+     - 603,693 um2 of cells, 53.12% routed; 553 cells added, 481 removed
+     - *ECO 3 and release 1.3*, section Sign-off of ECO 3
    * - release 1.2's database timed with ECO 3's constraints (SPI inputs from the falling edge, ``adc_dco`` jitter)
      - ``signoff run --only timing`` on the routed release 1.2 database
      - +1.145

@@ -47,3 +47,19 @@ nefyn_lsr_eco2,setup_slack_ns,1.14523
 nefyn_lsr_eco2,synth_cells,32572
 nefyn_lsr_eco2,timed_endpoints,20269
 nefyn_lsr_eco2,wire_length_um,2.71811e+06
+nefyn_lsr_eco3,bench_cycles,141771
+nefyn_lsr_eco3,bench_cycles_per_sample,2
+nefyn_lsr_eco3,cell_area_um2,603693
+nefyn_lsr_eco3,core_area_um2,8.59304e+06
+nefyn_lsr_eco3,die_area_um2,1.33663e+07
+nefyn_lsr_eco3,excepted_endpoints,904
+nefyn_lsr_eco3,exceptions,23
+nefyn_lsr_eco3,hold_slack_ns,0.025791
+nefyn_lsr_eco3,max_delays_ns,11.765
+nefyn_lsr_eco3,multicycles,1
+nefyn_lsr_eco3,period_ns,11.765
+nefyn_lsr_eco3,power_mw,68.786
+nefyn_lsr_eco3,setup_slack_ns,0.723107
+nefyn_lsr_eco3,synth_cells,32454
+nefyn_lsr_eco3,timed_endpoints,20289
+nefyn_lsr_eco3,wire_length_um,2.77117e+06

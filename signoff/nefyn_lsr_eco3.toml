@@ -183,8 +183,10 @@ extra_rules = true
 # ECO 3's own targets, derived in the ECO record: at most twice the patch's 518
 # synthesized cells (515 cone cells and 3 registers) added, with the repair's buffers
 # and the antenna diodes, only the 481 gates of the replaced cones removed, no start
-# cell moved or resized, and no more nets routed again than the 867 whose pins the stage
-# changed and 17 (2%) held nets that the router frees beside them
+# cell moved or resized, and no more nets routed again than the 1,348 whose pins the
+# stage changed (867 new or with pins added or taken off, and the 481 output nets of
+# the removed gates, which ECO 2's bound also counts) and 17 (2% of 867) held nets that
+# the router frees beside them
 [[goal]]
 figure = "cells_added"
 max = 1036
@@ -199,4 +201,4 @@ figure = "cells_resized"
 max = 0
 [[goal]]
 figure = "nets_rerouted"
-max = 884
+max = 1365

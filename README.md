@@ -11,26 +11,38 @@ chip is one flat level, `nefyn_lsr`, in IHP SG13G2 at 85 MHz, with 30,985
 standard cells in release 1.1 (buffers and ties aside), nine SRAM macros and
 an 80-pad ring on a 3,656 um square die.
 
-![Routed and finished layout, release 1.2](runs/layout.png)
+![Routed and finished layout, release 1.3](runs/layout.png)
 
-**Release 1.3** is being built as ECO 3 on release 1.2's routed database
-(*nefyn-lsr plan*, section ECO 3; *ECO 3 and release 1.3*). It mends two
-faults of release 1.2: a soft reset cleared the pixel bus at W + 1 even where
-`pix_clk` rose there, and after a pause in the samples between frames that
-outlasted a readout the dither update compared the wrong pair of energies. It
-also corrects two constraints: `spi_mosi` and `spi_cs_n` are timed from the
-falling edge of `spi_sck`, and `adc_dco` is timed with 0.5 ns of
-cycle-to-cycle jitter, the interface now giving its 11.7 ns of variation as
-a slow drift. `ID` reads 0x4C535204. So far:
+**Release 1.3** is ECO 3 on release 1.2's routed database (*nefyn-lsr plan*,
+section ECO 3; *ECO 3 and release 1.3*). It mends two faults of release 1.2:
+a soft reset cleared the pixel bus at W + 1 even where `pix_clk` rose there,
+and after a pause in the samples between frames that outlasted a readout the
+dither update compared the wrong pair of energies. It also corrects two
+constraints: `spi_mosi` and `spi_cs_n` are timed from the falling edge of
+`spi_sck`, and `adc_dco` is timed with 0.5 ns of cycle-to-cycle jitter, the
+interface now giving its 11.7 ns of variation as a slow drift. `ID` reads
+0x4C535204. Its stage ran at commit `b53110a` in a build that holds the
+release 1.2 run's databases (the build of *ECO 3 and release 1.3*, section
+The release 1.3 build); no release run from a clean checkout has been made
+for it yet.
 
-| ECO 3 step | result | source |
-|---|---|---|
-| new bench tests on release 1.2 | `bus_reset` and `dither_pause` fail as the faults predict, and the port assertion, now run in every cycle, fails `resets`, `reset_mix` and `readout_status` | bench of the patched copy |
-| bench, coverage, mutants on the patched copy | 12 runs pass (the new tests share runs with `resets`, `reset_mix`, `swap` and `edges`); 764 of 764 lines and 313 of 313 branches; 29 of 30 and 19 of 20 mutants caught, the survivors those of release 1.2 | `make eco3-bench`, `eco3-coverage`, `eco3-mutants` |
-| cone step against release 1.2's database | 515 new cells for 3 new and 44 changed registers, 12 registers on another reset, 3 revision cells on the other tie net | `make eco3-cones` |
-| stage | 529 cells added, 481 removed, 0 resized or moved, 851 nets routed in 4 rounds with every other net held, 0 router and antenna violations; touched paths miss in the flow's constraints, worst setup -0.971 ns at `pix_data[0]` and hold -0.003 ns, so this database is not signed off | `make eco3` |
-| release 1.2's layout with ECO 3's constraints | all 8 timing checks pass, setup +1.145 ns, hold +0.030 ns; worst removal +0.050 ns (fast) from `spi_cs_n` | `make eco3-constraints-timing` |
-| sign-off, own checks, release run | not run | |
+| sign-off | verdict | checks passed | open |
+|---|---|---|---|
+| release 1.3, `signoff/nefyn_lsr_eco3.toml` | SIGNOFF FAIL | 28: frozen 7 of 7, equiv 6 of 6, DRC with the kit's extra rules (0 markers), LVS 26 of 26, slack 42 of 42, electrical 19 of 19 and the rest | `routing: top_layer`, a `tool:` row; `goals: nets_rerouted` 1,352 against a bound of 884 that left out the 481 nets of the removed gates. With the bound corrected to 1,365 (as ECO 2 counts), `signoff run --only frozen,goals` passes the five ECO goals; the full run has not been repeated |
+
+| ECO 3 target | bound | result | source |
+|---|---|---|---|
+| new bench tests | fail on release 1.2, pass on release 1.3 | `bus_reset` and `dither_pause` fail on release 1.2 as the faults predict, and the port assertion, now run in every cycle, fails `resets`, `reset_mix` and `readout_status`; all pass on the patched copy | bench of the patched copy |
+| bench, coverage, mutants | as release 1.2 | 12 runs pass (the new tests share runs with `resets`, `reset_mix`, `swap` and `edges`); 100% of 764 lines and 313 branches; 29 of 30 and 19 of 20 mutants caught, the survivors those of release 1.2 | signoff bench, coverage, mutants |
+| SPI and `adc_dco` constraints | SPI inputs from the falling edge of `spi_sck`; 0.5 ns jitter on `adc_dco` | timed by the sign-off of mode func at every corner; the hand-off SDC is written from the corrected files | signoff slack, sdc |
+| cells added | at most 1,036, twice the patch's 518 synthesized cells | 553 | signoff frozen, goals |
+| cells removed | only the 481 gates of the replaced cones | 481 | signoff frozen, goals |
+| cells moved, resized | none | 0, 0 | signoff frozen, goals |
+| nets rerouted | at most 1,365: the 1,348 whose pins the stage changes (867, and the 481 nets of the removed gates) and 17 held nets | 1,352 (1,348 and 4 held nets routed again) | signoff goals |
+| ports, pins, pin order, outline, placement, clock tree | as release 1.2, apart from the three new flip-flops and the 481 removed gates | kept | signoff frozen |
+| ECO netlist against the resynthesized patched netlist | proved | 6 of 6 items | signoff equiv |
+| touched paths | slack >= 0 | setup +3.061 ns, hold +0.030 ns (flow constraints, slow and fast) | ECO stage log |
+| own checks on the ECO 3 database | pass, with their bad inputs | all 18 pass, the spare check with the revision code 0x04 | `make eco3-own-checks` |
 
 **Release 1.2** is built from commit `3b4fcab`. It is release 1.1's routed
 database with ECO 2 applied, which adds 32 islands of spare cells, so that a
@@ -105,38 +117,39 @@ rebuilds its database from them.
 
 ## Targets and results
 
-Figures come from the release 1.2 run on the ECO 2 database:
+Figures come from the sign-off of release 1.3 on the ECO 3 database (the
+build of *ECO 3 and release 1.3*, section The release 1.3 build):
 `signoff run --record` (`runs/signoff.csv`) and the own checks named.
 
 | target | specification | result | source |
 |---|---|---|---|
-| setup, mode func | slack >= 0 at every corner, 5% OCV, 0.35 ns uncertainty | slow +1.145 ns (pixel output), +1.304 ns (registers); typical +1.256 / +5.276; fast +1.293 / +7.377 | signoff slack |
-| hold, mode func | slack >= 0, 50 ps uncertainty | slow +0.252 ns, typical +0.141, fast +0.052 | signoff slack |
-| setup and hold, mode shift (20 MHz) | slack >= 0 at every corner | setup +5.365 ns (slow, output); hold +0.231 slow, +0.118 typical, +0.030 fast | signoff slack |
-| insertion delay from the CLK pad | at most 3.5 ns | 3.251 ns slow, 2.073 typical, 1.417 fast | `make clock-tree` |
-| clock skew over registers and SRAM pins | at most 0.6 ns | 0.388 ns slow, 0.221 typical, 0.152 fast | `make clock-tree` |
-| skew among the 13 pixel output registers | one tap | 0.030 ns slow, 0.024 typical, 0.020 fast | `make clock-tree` |
-| clock slew | at most 150 ps | 130.6 ps (typical) | signoff clocks |
-| ADC input, pixel output, SPI budgets | 1 to 9 ns; -2 to 10 ns; 40 ns, at the pins | constraints pass; every port path positive. With ECO 3's corrected SPI and `adc_dco` constraints the same layout also passes (*ECO 3 and release 1.3*) | signoff sdc, slack |
+| setup, mode func | slack >= 0 at every corner, 5% OCV, 0.35 ns uncertainty | slow +1.031 ns (pixel output), +0.723 ns (registers, the offset update from the held dither outcome); typical +1.199 / +5.136; fast +1.263 / +7.382 | signoff slack |
+| hold, mode func | slack >= 0, 50 ps uncertainty | slow +0.252 ns, typical +0.137, fast +0.050; removal +0.048 ns (fast) from `spi_cs_n`, now timed from the falling edge of `spi_sck` | signoff slack |
+| setup and hold, mode shift (20 MHz) | slack >= 0 at every corner | setup +5.346 ns (slow, output); hold +0.231 slow, +0.111 typical, +0.026 fast | signoff slack |
+| insertion delay from the CLK pad | at most 3.5 ns | 3.251 ns slow, 2.073 typical, 1.420 fast | `make clock-tree` |
+| clock skew over registers and SRAM pins | at most 0.6 ns | 0.388 ns slow, 0.221 typical, 0.154 fast | `make clock-tree` |
+| skew among the 13 pixel output registers | one tap | 0.017 ns slow, 0.015 typical, 0.014 fast | `make clock-tree` |
+| clock slew | at most 150 ps | 130.7 ps (typical) | signoff clocks |
+| ADC input, pixel output, SPI budgets | 1 to 9 ns with 0.5 ns of `adc_dco` jitter; -2 to 10 ns; 40 ns from the falling edge of `spi_sck`, at the pins | constraints pass; every port path positive | signoff sdc, slack |
 | slew, capacitance, fanout | Liberty limits | 0 pins over in both modes at every corner | signoff electrical |
-| capture to last deposit written | at most 11 cycles | 10.929 cycles on the ECO 2 netlist (11 edges) | `make latency-netlist` |
+| capture to last deposit written | at most 11 cycles | 10.929 cycles on the ECO 3 netlist (11 edges) | `make latency-netlist` |
 | throughput | 2.0 clk cycles per sample | 2.0 | signoff goals, bench run `workload` |
-| cells | about 31,000 | 31,010 logic cells; 32,572 in the synthesized netlist with buffers and ties; 512 spare cells and 64 ties | signoff size, `make spare-check` |
-| power, workload | none set | 68.73 mW at 85 MHz, typical corner (macros 28.7, pads 18.3, clock 9.7) | signoff power |
-| die | 3,656 um square (13,366,336 um2), 52% utilization counting macros | core 2,933 x 2,930 um; 53.11% routed | signoff goals, `make utilization-final` |
-| signal layers | Metal1 to Metal5 | 2,718,109 um of signal wire on Metal2 to Metal5 and 269,059 vias, none on TopMetal1 or TopMetal2 | signoff routing, `make layers` |
-| static IR drop | 3% per rail | 0.390% at worst, fed from the supply pads | signoff ir |
-| electromigration | within the DC limits | every segment within; worst 18.9% of the limit, Metal1 | `make current-density` |
+| cells | about 31,000 | 30,882 logic cells; 32,454 in the synthesized netlist with buffers and ties; 512 spare cells and 64 ties | signoff size, `make spare-check` |
+| power, workload | none set | 68.79 mW at 85 MHz, typical corner (macros 28.7, pads 18.3, clock 9.7) | signoff power |
+| die | 3,656 um square (13,366,336 um2), 52% utilization counting macros | core 2,933 x 2,930 um; 53.12% routed | signoff goals, `make utilization-final` |
+| signal layers | Metal1 to Metal5 | 2,771,168 um of signal wire on Metal2 to Metal5 and 272,499 vias, none on TopMetal1 or TopMetal2 | signoff routing, `make layers` |
+| static IR drop | 3% per rail | 0.39% at worst (VDD; VSS 0.35%), fed from the supply pads | signoff ir |
+| electromigration | within the DC limits | every segment within; worst 19.0% of the limit, Metal1 | `make current-density` |
 | DRC, LVS, antenna | no marker, every pin on its net | 0 DRC markers (the kit's extra rules among them, and density), LVS 26 of 26 items, 0 antenna violations, 0 router violations | signoff drc, lvs, antenna, routing |
-| antenna ratios with no diode credit | no marker | 0 markers in 31 rules of the kit's deck on the finished GDS of release 1.2 | `make antenna-strict` |
-| scan | four chains within 5%, every bit shifts | 789, 789, 790, 788 flip-flops, 0 mismatches; the spare flip-flops are outside the chains | `make scan-shift` |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% of 748 lines and 305 branches; 29 of 30 and 19 of 20 mutants, both survivors proved equivalent | signoff coverage, mutants; `make mutant-proofs` |
+| antenna ratios with no diode credit | no marker | 0 markers in 31 rules of the kit's deck on the finished GDS of release 1.3 | `make antenna-strict` |
+| scan | four chains within 5%, every bit shifts | 789, 789, 792, 789 flip-flops, 0 mismatches; the spare flip-flops are outside the chains | `make scan-shift` |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% of 764 lines and 313 branches; 29 of 30 and 19 of 20 mutants, both survivors proved equivalent | signoff coverage, mutants; `make mutant-proofs` |
 
 The fast-corner figures on paths that start or end at an SRAM macro rest on
 the kit's fast Liberty of the macros, which is for -55 C, not the chip's
 -40 C fast corner; they are estimates. The worst fast-corner hold slack,
-+0.052 ns at `A_ADDR[8]` of `u_core/u_bank2/u_buffer_a/u_macro`, is such a
-figure.
++0.050 ns at `A_DIN[1]` of `u_core/u_sharpness/u_line_buffer/u_macro`, is
+such a figure.
 
 ## Closed and open
 
@@ -164,7 +177,11 @@ spare cells and revision code with its review, the patches and their function
 checks, the cone step against release 1.1's database, the stage with its
 routing of the changed nets beside held wiring, its sign-off configuration,
 the spare check and every own check on its database, and the release 1.2 run
-(`runs/eco2.rst`). The interface also gives the minimum `clk` rate for SPI
+(`runs/eco2.rst`). For ECO 3: the patches and the bench tests that fail on
+release 1.2, the corrected SPI and `adc_dco` constraints, the cone step, the
+stage with its repair of the new paths and reset buffers, its sign-off
+configuration, every own check on its database, and its hand-off views, pad
+list, bus plan and layout picture (`runs/eco3.rst`). The interface also gives the minimum `clk` rate for SPI
 traffic and the edges of the FIFO reset, the overrun, `STATUS.spi_late` and a
 soft reset at a frame-done or readout-end edge.
 
@@ -195,13 +212,22 @@ soft reset at a frame-done or readout-end edge.
   changes. In its third routing round the stage routes two held nets again,
   and one of them, `control_net_853`, comes out with other wiring. The row
   stays in `signoff/pending` with its cause.
-- Release 1.3 (ECO 3) is being built. Its patches, tests, constraints and
-  function checks pass, and a first stage run made a routed database on which
-  the touched paths miss timing in the flow's constraints (-0.971 ns setup at
-  `pix_data[0]`, -0.003 ns hold) and whose cones copy the `test_mode`
-  multiplexers of the resets from the pad nets. Its sign-off goals and frozen
-  exceptions are not set, and neither its sign-off, its own checks nor a
-  release run has been made (*ECO 3 and release 1.3*).
+- Release 1.3 has no release run from a clean checkout. Its database was
+  made at `b53110a` in a build that holds the release 1.2 run's databases,
+  and `make signoff` now makes the whole of it (*ECO 3 and release 1.3*,
+  section The release 1.3 build). The hand mutations (`make eco1-probes`)
+  were not run on it.
+- `nefyn_lsr_eco3:routing:top_layer` is the same `tool:` row as releases 1.0
+  to 1.2, and `make layers` on the ECO 3 database stands in.
+- ECO 3's stage reports, for each touched register, the first path that the
+  timer returns to its D pin, which can be a `set_max_delay` path and not the
+  worst: it gave +3.061 ns for the touched paths, where sign-off finds
+  +0.723 ns at `Y_OFFSET[14]`. ECO 1's and ECO 2's figures were made the same
+  way. The sign-off figures stand; the report is not mended yet.
+- ECO 3's cones still reach the `rst_n` and `test_mode` pad nets, because the
+  cone step does not reuse the datapath reset net of `reset_control`; the
+  paths meet timing after the stage's repair, at the cost of ten cells, two
+  long nets and three antenna diodes.
 - `tests/unit/readout/sharpness_tb.sv`, an early unit testbench that no make
   target or CI part runs, fails with 46 errors on release 1.0's RTL as on
   every later copy: it expects `X_OFFSET` to grow when E(0) is above E(1),
@@ -237,7 +263,8 @@ for `make model` the Debian package `rumur`.
 | `.ci/run` | everything that CI runs (`make ci`): release 1.0's bench, the patch steps of ECO 1 and ECO 2 with their fault cases, the function checks of ECO 2 and ECO 3 with mutants and coverage, ECO 3's constraint patch step with its fault case, the phase and reset proofs with their fault cases, latency and reset simulations, mutant proofs and the sum bound, each with its fault case, the flow to placement, early sign-off, and the floorplan, utilization, layer and pad checks on the placed design |
 | `make bench`, `make function` | `signoff run --only lock,design,bench`, and the same with mutants and coverage |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `finish`, `gds` | flow stages under `build/flow`: `eco` repairs slew, load and hold on the extracted routed layout and routes again; `gds` adds seal ring and fill |
-| `make signoff` | release 1.2 from a clean checkout: release 1.0 rebuilt to GDS, ECO 1 and ECO 2 applied, `signoff run` of ECO 2 in full with `--record`, every own check on its database, release 1.2's hand-off views, pad list, bus plan and layout picture, and the hand mutations after the sign-off run |
+| `make signoff` | release 1.3 from a clean checkout: release 1.0 rebuilt to GDS, ECO 1, ECO 2 and ECO 3 applied, `signoff run` of ECO 3 in full with `--record`, every own check on its database, release 1.3's hand-off views, pad list, bus plan and layout picture, and the hand mutations after the sign-off run |
+| `make signoff-1.2` | release 1.2 as its release run made it: ECO 2 signed off in full with every own check on its database and release 1.2's views |
 | `make signoff-1.1` | releases 1.0 and 1.1 as their release run made them, each signed off in full with its own checks; the recorded figures of both come from that run |
 | `make handoff` | GDS, LEF, Liberty for each corner, netlists, SPEF and resolved SDC under `build/handoff` |
 | `make pads`, `make bus-plan` | pad list and bond diagram, and the bus plan's tables, from the routed database |
@@ -255,7 +282,7 @@ for `make model` the Debian package `rumur`.
 | `make eco2-synth`, `eco2-cones`, `eco2`, `eco2-gds` | the patched copy synthesized, the cones against a netlist of release 1.1's database, the ECO 2 stage on that database, and its GDS with seal ring and fill |
 | `make eco2-signoff`, `eco2-own-checks`, `eco2-release` | `signoff run` of `signoff/nefyn_lsr_eco2.toml` with `--record`, every own check on the ECO 2 database, the spare check among them, and release 1.2's hand-off views, pad list, bus plan and layout picture |
 | `make eco3-sources`, `eco3-constraints`, `eco3-bench`, `eco3-mutants`, `eco3-coverage`, `eco3-function` | ECO 3's patches applied after ECO 2's to a copy under `build/eco3/src`, its constraint patch applied to a copy of the flow scripts under `build/eco3/scripts`, and its function checks |
-| `make eco3-synth`, `eco3-cones`, `eco3`, `eco3-gds`, `eco3-signoff`, `eco3-own-checks` | the patched copy synthesized, the cones against a netlist of release 1.2's database, the ECO 3 stage on that database, its GDS, its sign-off and own checks (being built) |
+| `make eco3-synth`, `eco3-cones`, `eco3`, `eco3-gds`, `eco3-signoff`, `eco3-own-checks`, `eco3-release` | the patched copy synthesized, the cones against a netlist of release 1.2's database, the ECO 3 stage on that database with its repair, its GDS, `signoff run` of `signoff/nefyn_lsr_eco3.toml` with `--record`, every own check on its database, and release 1.3's hand-off views (constraints from ECO 3's patched copy), pad list, bus plan and layout picture |
 | `make eco3-constraints-timing` | release 1.2's layout timed with ECO 3's constraints |
 | `make spare-check` | the spare islands, their hook-up and reach, and each `ID[7:0]` bit traced to its revision cell (`spare-check-fault-check` must see three bad copies fail) |
 
@@ -274,4 +301,4 @@ is rebuilt from the committed files.
 - `runs/index.rst`: the table of runs and their records
 - `runs/eco1.rst`: ECO 1, its stage, sign-off and own checks
 - `runs/eco2.rst`: ECO 2, its stage and trials, the spare cells as built, sign-off and own checks, and the release 1.2 run
-- `runs/eco3.rst`: ECO 3, its patches, tests, constraints, cone step and stage so far
+- `runs/eco3.rst`: ECO 3, its patches, tests, constraints, cone step, stage and repair, sign-off and own checks
