@@ -136,13 +136,14 @@ Clock and reset
 ===============
 
 ``clk`` must run at 85 MHz at most (period 11.765 ns or longer) with a duty
-cycle between 40% and 60%. While SPI frames are sent it must also run at two
-thirds of the ``spi_sck`` rate or faster (6.7 MHz at a 10 MHz ``spi_sck``),
-and it may stop or slow down between frames once it has run four edges after
-the last frame's request (*nefyn-lsr interface*, section SPI port). Below that
-rate a read can return 0 with ``STATUS.spi_late`` set, and a write can be lost. Its jitter must stay well inside the 0.35 ns that
-the timing keeps as setup uncertainty. The other clocks of the chip are either
-derived from ``clk`` or come from the ADC and the host.
+cycle between 40% and 60%. Its jitter must stay well inside the 0.35 ns that
+the timing keeps as setup uncertainty. While SPI frames are sent it must also
+run at two thirds of the ``spi_sck`` rate or faster (6.7 MHz at a 10 MHz
+``spi_sck``), and it may stop or slow down between frames once it has run four
+edges after the last frame's request (*nefyn-lsr interface*, section SPI port).
+Below that rate a read can return 0 with ``STATUS.spi_late`` set, and a write
+can be lost. The other clocks of the chip are either derived from ``clk`` or
+come from the ADC and the host.
 
 Hold ``rst_n`` low until both supplies are stable and ``clk`` runs, and then for
 at least 4 more ``clk`` cycles (47 ns). ``rst_n`` may rise at any time, since

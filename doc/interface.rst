@@ -492,12 +492,14 @@ Notes on the fields:
   to bit 3 clears it, a write of 0 leaves it, and a set in the same cycle as
   the clearing write wins. Release 1.0 reads 0 in bit 3 of ``STATUS`` and of
   ``IRQ_ENABLE``, and ignores a write to them, so host firmware can tell the
-  releases apart by ``ID``. * ``FRAME_SAMPLES``, ``FRAME_COUNT``,
-  ``ENERGY_LOW`` and ``ENERGY_HIGH`` describe the datapath's frames and read 0
-  after a soft reset, which also clears the dither history. All other registers
-  keep their values through a soft reset. * A read takes the register's value
-  at one ``clk`` edge (see SPI port). When a hardware update falls near that
-  edge, the read returns the whole old value or the whole new one.
+  releases apart by ``ID``.
+* ``FRAME_SAMPLES``, ``FRAME_COUNT``, ``ENERGY_LOW`` and ``ENERGY_HIGH``
+  describe the datapath's frames and read 0 after a soft reset, which also
+  clears the dither history. All other registers keep their values through a
+  soft reset.
+* A read takes the register's value at one ``clk`` edge (see SPI port). When a
+  hardware update falls near that edge, the read returns the whole old value or
+  the whole new one.
 
 ``irq`` is a registered output::
 
