@@ -325,11 +325,36 @@ database while the sign-off ran, and the checks on its parasitics, the bus
 plan and the hand-off views after it, each as its own make target with the
 variables of ``make eco3-release``, which was not run as one call.
 
+The stage was then run again from a clean clone of commit ``e44d349``, whose
+stage scripts and inputs are those of ``b53110a``, with copies of the same
+release 1.2 run's ``build/flow``, ``build/eco1``, ``build/eco2``,
+``build/scan`` and ``build/latency_netlist`` in an empty build folder.
+``make eco3-gds`` at 8 threads (20:17 to 21:58 UTC, 6,099 s at the lowest
+priority beside the second sign-off run) kept release 1.0's stages, ECO 1's
+and ECO 2's by their stamps and redid ECO 3's patch steps, synthesis, cone
+step and stage. Its ``eco3_final.odb``, ``6_final.def``, ``6_final.v`` and
+list of changed nets are byte for byte those of the signed-off database; its
+GDS differs only in the dates of the library and structure records (320),
+and its SPEF only in the ``*DATE`` line. This is not a release run: release
+1.0, ECO 1 and ECO 2 were not rebuilt in it.
+
+After the second sign-off run (section Sign-off of ECO 3), in the dev build
+at commit ``e44d349``, ``make eco3-release`` ran as one call (22:40 to 22:43
+UTC): the hand-off views, the pad list, the bus plan and the layout picture,
+with the same tables and picture as before. ``make eco3-own-checks-parasitics``
+then passed its four checks again (22:43 to 22:53 UTC). ``make eco1-probes
+NUM_CORES=4``, the hand mutations that ``make signoff`` runs after the sign-off
+run, ran beside the sign-off: ``probes: 16 of 16 caught in 3902 s``, each by
+``readout_status``; ``make eco1-probes-fault-check`` then saw the target
+fail on the renamed local signal (``NOT CAUGHT, all 12 runs passed``) and on
+the shifted probe (``does not apply exactly``), 1,287 s.
+
 Sign-off of ECO 3
 =================
 
-``make eco3-signoff-run NUM_CORES=12`` ran from 17:21 to 19:22 UTC (7,287 s,
-DRC last), with the own checks on the layout beside it at 2 threads:
+The first run, ``make eco3-signoff-run NUM_CORES=12`` at commit ``99f6f37``,
+ran from 17:21 to 19:22 UTC (7,287 s, DRC last), with the own checks on the
+layout beside it at 2 threads:
 
 .. code-block:: text
 
@@ -371,9 +396,29 @@ changed and the same 17 held nets, in ``signoff/nefyn_lsr_eco3.toml``.
 ``signoff run --only frozen,goals`` with the corrected bound passed frozen
 (7 of 7) and the five ECO goals, nets_rerouted among them; the two goals of
 the specification's limits, cycles per sample and die area, cannot be judged
-in such a run, which measures neither, and it ended SIGNOFF FAIL on them. The
-full sign-off has not been run again with it, so release 1.3 has no verdict
-of SIGNOFF OPEN yet.
+in such a run, which measures neither.
+
+The second full run, ``make eco3-signoff-run NUM_CORES=12`` at commit
+``e44d349`` on the same database, ran from 20:15 to 22:39 UTC (8,331 s, DRC
+last, with the stage's reproduction and the hand mutations beside it) and
+ended SIGNOFF OPEN:
+
+.. code-block:: text
+
+    PASS  frozen       7 of 7 items passed, 493 s
+    PASS  equiv        6 of 6 items passed, 1385 s
+    PASS  slack        42 of 42 items passed, 130 s
+    OPEN  routing      5 of 6 items passed, 2995 s
+            fail top_layer: 60 nets above Metal5: adc_clk on TopMetal2 at 105.000 721.000 um, ... [open: tool: ...]
+    PASS  lvs          26 of 26 items passed, 4962 s
+    PASS  drc          3 of 3 items passed, 8331 s
+    PASS  goals        7 of 7 items passed, 0 s
+    SIGNOFF OPEN nefyn_lsr_eco3 (not signed off): 29 passed; open: routing; not applicable: rebuilt, levels, faults, record
+
+Every other check passed as in the first run, with the same figures:
+``runs/signoff.csv`` did not change, and nets_rerouted read 1,352 against
+1,365. ``top_layer`` still fails in version 1.6d of the command, on the same
+60 pad ports, and stays the ``tool:`` row.
 
 The own checks, all 18 with their bad inputs, pass on the ECO 3 database. The
 spare check first failed bits 0 to 2 and the code, since it expected
@@ -454,15 +499,16 @@ What was not run
 - A release run of release 1.3 from a clean checkout (``make signoff``,
   which now builds release 1.3). The database was made in the dev build
   described in section The release 1.3 build.
-- The full sign-off with the corrected nets_rerouted bound; only frozen and
-  the goals were run with it (section Sign-off of ECO 3).
-- A CI trial of the code of this record on a clean clone (``7af7efa``) ran
-  beside the sign-off's DRC and the own checks and lost ``eco2-mutants`` to
-  the out-of-memory killer (``cc1plus`` killed) after 23 parts had passed,
-  ``eco3-bench`` and ``eco3-coverage`` with ECO 3's new configuration among
-  them; it was stopped there and not repeated alone.
-- The hand mutations (``make eco1-probes``), which ``make signoff`` runs
-  after the sign-off run, were not run on the ECO 3 copy.
+- A CI trial of ``7af7efa`` on a clean clone ran beside the first
+  sign-off's DRC and the own checks and lost ``eco2-mutants`` to the
+  out-of-memory killer (``cc1plus`` killed) after 23 parts had passed; it was
+  stopped there. CI on a clean clone of ``c8f5292``, the same code, passed in
+  1,643 s, and a trial of ``e44d349`` on a clean clone with an empty
+  ``HOME``, alone on the machine but for one bench run of the probes' fault
+  check, passed all 33 parts in 1,894 s.
+- The hand mutations run on ECO 1's patched sources, as ``make signoff``
+  runs them; no hand mutation is written for ECO 3's patch, whose mutants
+  the sign-off's ``mutants`` check makes.
 - The stage's touched-path report takes the first path of each register
   (section Sign-off of ECO 3) and was not changed; doing so changes the
   stage's script and so its database's stamp, and calls for a new stage run.

@@ -190,6 +190,15 @@ routing.
      - 0 with the kit's extra rules, LVS 26 of 26, 0 router violations
      - 603,693 um2 of cells, 53.12% routed; 553 cells added, 481 removed
      - *ECO 3 and release 1.3*, section Sign-off of ECO 3
+   * - ECO 3's second sign-off at ``e44d349`` with the corrected nets_rerouted bound, ``signoff run`` in full with ``--record``, ``make eco3-release``, and ``make eco3-gds`` again in a clean clone on copies of the release 1.2 run's databases
+     - signoff in full (SIGNOFF OPEN, the ``tool:`` row only); the clean clone's database byte-identical to the signed-off one
+     - +0.723
+     - 0
+     - +0.026 (shift, fast)
+     - not applicable
+     - 0 with the kit's extra rules, LVS 26 of 26
+     - 603,693 um2 of cells, 53.12% routed; 553 cells added, 481 removed
+     - *ECO 3 and release 1.3*, sections The release 1.3 build and Sign-off of ECO 3
    * - release 1.2's database timed with ECO 3's constraints (SPI inputs from the falling edge, ``adc_dco`` jitter)
      - ``signoff run --only timing`` on the routed release 1.2 database
      - +1.145

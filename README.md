@@ -22,13 +22,14 @@ constraints: `spi_mosi` and `spi_cs_n` are timed from the falling edge of
 `spi_sck`, and `adc_dco` is timed with 0.5 ns of cycle-to-cycle jitter, the
 interface now giving its 11.7 ns of variation as a slow drift. `ID` reads
 0x4C535204. Its stage ran at commit `b53110a` in a build that holds the
-release 1.2 run's databases (the build of *ECO 3 and release 1.3*, section
-The release 1.3 build); no release run from a clean checkout has been made
-for it yet.
+release 1.2 run's databases, and again from a clean clone of `e44d349` on
+copies of them with a byte-identical database (*ECO 3 and release 1.3*,
+section The release 1.3 build); no release run from a clean checkout has been
+made for it yet.
 
 | sign-off | verdict | checks passed | open |
 |---|---|---|---|
-| release 1.3, `signoff/nefyn_lsr_eco3.toml` | SIGNOFF FAIL | 28: frozen 7 of 7, equiv 6 of 6, DRC with the kit's extra rules (0 markers), LVS 26 of 26, slack 42 of 42, electrical 19 of 19 and the rest | `routing: top_layer`, a `tool:` row; `goals: nets_rerouted` 1,352 against a bound of 884 that left out the 481 nets of the removed gates. With the bound corrected to 1,365 (as ECO 2 counts), `signoff run --only frozen,goals` passes the five ECO goals; the full run has not been repeated |
+| release 1.3, `signoff/nefyn_lsr_eco3.toml` | SIGNOFF OPEN | 29: frozen 7 of 7, equiv 6 of 6, DRC with the kit's extra rules (0 markers), LVS 26 of 26, slack 42 of 42, electrical 19 of 19, goals 7 of 7 and the rest | `routing: top_layer`, a `tool:` row |
 
 | ECO 3 target | bound | result | source |
 |---|---|---|---|
@@ -41,7 +42,7 @@ for it yet.
 | nets rerouted | at most 1,365: the 1,348 whose pins the stage changes (867, and the 481 nets of the removed gates) and 17 held nets | 1,352 (1,348 and 4 held nets routed again) | signoff goals |
 | ports, pins, pin order, outline, placement, clock tree | as release 1.2, apart from the three new flip-flops and the 481 removed gates | kept | signoff frozen |
 | ECO netlist against the resynthesized patched netlist | proved | 6 of 6 items | signoff equiv |
-| touched paths | slack >= 0 | setup +3.061 ns, hold +0.030 ns (flow constraints, slow and fast) | ECO stage log |
+| touched paths | slack >= 0 | the whole design at sign-off: setup +0.723 ns (slow), hold +0.050 ns and removal +0.048 ns (fast), mode func; the stage's own report, +3.061 ns and +0.030 ns, takes the first path of each register | signoff slack; ECO stage log |
 | own checks on the ECO 3 database | pass, with their bad inputs | all 18 pass, the spare check with the revision code 0x04 | `make eco3-own-checks` |
 
 **Release 1.2** is built from commit `3b4fcab`. It is release 1.1's routed
@@ -119,7 +120,8 @@ rebuilds its database from them.
 
 Figures come from the sign-off of release 1.3 on the ECO 3 database (the
 build of *ECO 3 and release 1.3*, section The release 1.3 build):
-`signoff run --record` (`runs/signoff.csv`) and the own checks named.
+`signoff run --record` (`runs/signoff.csv`, the same in both runs of section
+Sign-off of ECO 3) and the own checks named.
 
 | target | specification | result | source |
 |---|---|---|---|
@@ -214,9 +216,10 @@ soft reset at a frame-done or readout-end edge.
   stays in `signoff/pending` with its cause.
 - Release 1.3 has no release run from a clean checkout. Its database was
   made at `b53110a` in a build that holds the release 1.2 run's databases,
-  and `make signoff` now makes the whole of it (*ECO 3 and release 1.3*,
-  section The release 1.3 build). The hand mutations (`make eco1-probes`)
-  were not run on it.
+  and made again, byte for byte, by `make eco3-gds` in a clean clone of
+  `e44d349` on copies of those databases; release 1.0, ECO 1 and ECO 2 were
+  not rebuilt for it. `make signoff` now makes the whole of it (*ECO 3 and
+  release 1.3*, section The release 1.3 build).
 - `nefyn_lsr_eco3:routing:top_layer` is the same `tool:` row as releases 1.0
   to 1.2, and `make layers` on the ECO 3 database stands in.
 - ECO 3's stage reports, for each touched register, the first path that the
