@@ -221,7 +221,10 @@ soft reset at a frame-done or readout-end edge.
   not rebuilt for it. `make signoff` now makes the whole of it (*ECO 3 and
   release 1.3*, section The release 1.3 build).
 - `nefyn_lsr_eco3:routing:top_layer` is the same `tool:` row as releases 1.0
-  to 1.2, and `make layers` on the ECO 3 database stands in.
+  to 1.2, and `make layers` on the ECO 3 database stands in. Version 1.6d of
+  the command, in ECO 3's second sign-off and in `signoff run --only routing`
+  of release 1.2's configuration on its database, still counts the same 60
+  pad ports.
 - ECO 3's stage reports, for each touched register, the first path that the
   timer returns to its D pin, which can be a `set_max_delay` path and not the
   worst: it gave +3.061 ns for the touched paths, where sign-off finds
